@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the budgets. Each
+finding below is a case that failed, with the fix that the specification now
+holds and the test or run that covers it. Findings R1 to R15 were made against
+the plan. S1 to S6 were made when the engine rules and neighbour rules added to
+the plan were reviewed the same way. A finding stays open until its cover
+exists and passes, or is listed as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A snoop finds an entry pending while its first request waits behind
+       ``rq_ready`` low, and queues a second one. Both are granted, and the
+       late grant marks the entry's next line owned.
+     - high
+     - A request-needed bit per entry, picked round robin, so an entry has one
+       request queued or live at most. A snoop of a pending entry sets the
+       bit and holds it until its response is accepted. The home drops this
+       port's requests for a snooped line and keeps request and response
+       order (home rules 1 and 2). An entry frees only with no live request.
+     - message model; ``test=snoop_race``
+   * - R2
+     - A snoop reads a granted entry with count zero in the cycle in which its
+       first writeback beat is loaded, answers with data and frees it, while
+       the writeback goes on.
+     - high
+     - The commit is a state change of the entry, applied after the snoop in
+       the same update cycle and refused when a snoop hits. Only a committed
+       line is offered on ``wb_``, and a refused line is dropped.
+     - pipeline model; ``test=snoop_race``
+   * - R3
+     - A lookahead link and a snoop reach a granted entry with count zero in
+       one cycle. The snoop frees the entry, and the linked store later
+       merges into a free or reallocated entry.
+     - high
+     - One update cycle per entry, in the order grant, link, snoop, commit,
+       so the snoop sees the link's count.
+     - pipeline model; ``test=snoop_race``
+   * - R4
+     - Two stores to an owned line share one pin. The first write releases
+       it, the device cache loses the line, and the second store is written
+       without ownership.
+     - high
+     - A lookup waits for an earlier lookup of the same line. After an owned
+       answer it sends its own query, so every pin is released by exactly one
+       pinned write. The device cache counts pins per line.
+     - message model; ``test=pinned_lines``
+   * - R5
+     - The mask macro holds stale bits after power-up, a reset or an earlier
+       line in the same entry. Masked writes only set bits, so ``wb_mask``
+       shows bytes that no store wrote.
+     - high
+     - A bytes-held bit per entry and beat in flops, cleared at reset, at
+       allocation and when a snoop takes the line. The first merge into a
+       clear beat writes the whole mask row without a read.
+     - ``test=byte_masks``, also on the netlists from random memory contents
+   * - R6
+     - Repeated store lines to one pending line land in one single-port bank.
+       Each merge after the first needs four port cycles for a line that
+       arrives every two.
+     - medium
+     - The head's line register coalesces consecutive lines of one entry, and
+       clear beats skip the read. The rate of stores that return to one bank
+       is specified.
+     - ``test=workload`` (``store_lines_per_kcycle``);
+       ``test=repeated_line``
+   * - R7
+     - The ``sr_`` stage holds a response behind ``sr_ready`` low when
+       ``rst_n`` is asserted. Its clock gate stays shut, and the stale response
+       is still offered after reset.
+     - medium
+     - Every clock gate is forced open while its domain is in reset, and the
+       minimum reset length allows for it.
+     - ``test=reset_main`` with every ready held low; the four-state reset
+       simulation
+   * - R8
+     - A writeback stalls after its first beat for 200 cycles. A snoop of that
+       line waits for the last beat, and later waiting responses fill the
+       queue and stop unrelated snoops.
+     - medium
+     - A response that waits for a writeback holds a slot of its own, so
+       responses to other lines still meet the 5-cycle bound during the
+       stall.
+     - ``test=writeback_stall``
+   * - R9
+     - With ``POT_ENTRIES`` = 24, a grant with index 24 to 31 reads an unknown
+       value, and synthesis may fold it onto a real entry.
+     - medium
+     - The grant index is checked against ``POT_ENTRIES``, and an index out of
+       range sets a sticky error.
+     - ``test=errors``, whose out-of-range grant needs a build with
+       ``POT_ENTRIES`` below 32 (at 32 no index is out of range)
+   * - R10
+     - The stock platform settings bar SDF* and ICG* cells, so no scan flop or
+       clock gate is ever mapped.
+     - low
+     - The flow lifts the bar for these two uses.
+     - CI floorplan and scan check (scan flops and clock gates counted)
+   * - R11
+     - Two store-queue columns and the bank tiles leave the tag array a middle
+       column too small for it, and the first outline left 0.126 um\ :sup:`2`
+       a cell.
+     - high
+     - About 8,000 um\ :sup:`2` of cells, so a core of about 205 x 164 um set
+       from the first synthesis. The tag array takes the full height of the
+       middle column, the register port moves south of the banks, and every
+       region is held to about 70% cell density.
+     - first placement run record; CI floorplan check (utilization)
+   * - R12
+     - About 600 wires from bank 1 must cross bank 0's macro on M6, which has
+       about 550 usable tracks there before straps and the clock trunk.
+     - high
+     - Each pair of data macros faces a shared north-south channel, a channel
+       of at least 15 um runs between the bank rows, the head bus is shared
+       and bank outputs are muxed in the channels. The M6 tracks left after
+       the straps are counted.
+     - global-route congestion map
+   * - R13
+     - Under an own trunk the gated branches are not balanced (84 ps of skew
+       with 72 gates on this kit), and a trunk of about 170 um adds 60 to
+       90 ps ahead of a tree of about 300 ps.
+     - medium
+     - Budgets of about 90 ps for the trunk and 240 ps for the tree. The
+       first tree run decides between per-entry gates under the stock tree
+       and coarser gates under the trunk.
+     - clock tree run record (insertion and skew script)
+   * - R14
+     - With a quarter of snoops hitting granted lines, ``sr_`` needs 1.25
+       beats a cycle at one snoop a cycle.
+     - medium
+     - One snoop a cycle is specified for responses without data, and the
+       figure is measured over such a window.
+     - ``test=workload`` (``snoops_per_kcycle``)
+   * - R15
+     - About 2,500 macro inputs need 50 ps of hold at every corner, about five
+       buffers a pin with the stock cell set.
+     - medium
+     - Hold is fixed with the kit's delay cells, freed from the platform's
+       bar, and the count is tracked from the first tree.
+     - clock tree run record (hold buffers at macro inputs)
+   * - S1
+     - A snoop finds no entry, or a granted or writing-back one, and the
+       line's new request leaves before the snoop's response. The home drops
+       it, and the entry waits for a grant that never comes.
+     - high
+     - Engine rule A. Requests for a snooped line are held until the
+       response's last beat is accepted, whatever the entry's state was, and
+       an entry allocated meanwhile is held too.
+     - message model; ``test=snoop_race``
+   * - S2
+     - A link and a merge reach a granted entry after its writeback read has
+       begun, and the commit then writes a copy without the new store.
+     - high
+     - Engine rule C. Any link, merge or snoop on the entry invalidates the
+       staged copy until commit, and an invalid copy is refused and read
+       again once the count is zero.
+     - pipeline model; ``test=repeated_line``
+   * - S3
+     - The home presents a snoop of a line while its earlier grant of that
+       line waits on ``gt_``, and the snoop reaches the tags first and finds
+       the entry pending.
+     - high
+     - Home rule 3, and equal paths from ``gt_`` and ``sn_`` to the tags (one
+       input flop each), so a grant and a snoop accepted in one cycle meet in
+       one update cycle, grant first.
+     - message model; ``test=grant_snoop``
+   * - S4
+     - Pinned store lines fill every way of a set in the device cache, and a
+       granted writeback to that set waits for a pin release that waits
+       behind it on ``wb_``.
+     - high
+     - Device-cache rule 6. One unpinned way per set is kept free, and an owned
+       answer that would pin the last one is delayed.
+     - message model; ``test=pinned_lines``
+   * - S5
+     - A request is accepted on ``rq_`` in the cycle in which the snoop
+       response's last beat is accepted. The home drops it and the engine
+       takes it as live.
+     - high
+     - Home rule 1 counts that cycle as outstanding, and engine rule B treats
+       such a request as dropped and sends it again.
+     - message model; ``test=snoop_race``
+   * - S6
+     - After a main reset a grant sent before it arrives and names an entry
+       that has been allocated to a new line.
+     - high
+     - Reset rule 7. ``rst_n`` is held until the home has discarded this
+       port's requests, grants and snoops in flight, and the device cache has
+       released its pins.
+     - ``test=reset_main``, with neighbours that keep running through the
+       reset

@@ -1,0 +1,388 @@
+Salmonberry-RXE
+===============
+
+Salmonberry-RXE is the store receive engine of one coherent link port of a
+training accelerator, which carries one engine per port. It takes reordered
+64-byte stores from the link layer, gets ownership of each line ahead of need,
+merges the stores while ownership is pending, and writes each owned line into
+the device cache on its east side. The home snoops the engine, which answers
+from its tags. The block is built on ASAP7 with the metal stack cut at M7,
+and is timed at 850 MHz at the slow corner.
+
+The block is one flat level, ``rxe``, of about 50,000 placed cells (an
+estimate) and 14 SRAM macros. A partition would cut the path from the snoop
+input to the tags, and with it the race between a grant and a snoop, so none
+is used. What you see at the ports and registers is given in the interface
+document, and this document covers how the block is built.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - unit
+     - function
+     - macros
+   * - ``rxe_store_in``
+     - input register slice and tail pointer, writes the data, the header
+       and the lookahead copy of each line
+     - 4 x ``fakeregfile_128x64`` (data), 1 x ``fakeregfile_128x64``
+       (header), 1 x ``fakeregfile_64x64`` (lookahead copy)
+   * - ``rxe_lookahead``
+     - reads the address copy ahead of the head, looks each line up in the
+       tags, queries the device cache, allocates entries
+     -
+   * - ``rxe_tag_array``
+     - 4 x ``POT_ENTRIES`` tags and states in flops with the snoop and
+       lookahead match ports, grants by id, allocation, commit, counts,
+       request-needed and bytes-held bits
+     -
+   * - ``rxe_head``
+     - reads each line at the head and sends a pinned line to the writeback
+       port and any other to its entry's bank, through a line register that
+       coalesces consecutive lines of one entry
+     -
+   * - ``rxe_pot_bank`` (x4)
+     - merge by read, modify and write, writeback read and snoop data read,
+       arbitrated on the single port
+     - 1 x ``fakeram7_64x256`` (data), 1 x ``fakeregfile_64x64`` (byte
+       masks) each
+   * - ``rxe_snoop``
+     - snoop input, match, response queue and data responses
+     -
+   * - ``rxe_request``
+     - picks entries with request-needed set, round robin, one a cycle, and
+       drives ``rq_``
+     -
+   * - ``rxe_writeback``
+     - arbitrates between pinned head writes and granted bank lines, and
+       drives ``wb_``
+     -
+   * - ``rxe_regs``, ``rxe_reg_port``
+     - registers in the ``clk`` domain, and the ``rg_`` handshake and its
+       crossing in the ``reg_clk`` domain
+     -
+   * - wrappers
+     - ``rxe_sram_2p_128x64``, ``rxe_sram_2p_64x64``,
+       ``rxe_sram_1p_64x256``, ``rxe_clock_gate``, ``rxe_sync``,
+       ``rxe_reset_sync``
+     -
+
+A store line passes four stages. ``rxe_store_in`` writes its two beats into
+the store queue, which holds 64 lines, or 128 cycles of stores at the full
+rate. ``rxe_lookahead`` takes the lines in order up to the tail. It links a
+line to an existing entry, waits for an entry that is writing back, or
+queries the device cache. An owned answer marks the line pinned, and a
+not-owned answer allocates an entry in the next bank with a free one, so
+consecutive new lines land in different banks. ``rxe_head`` retires lines
+behind the lookahead. It sends a pinned line to ``wb_`` and merges any other
+into its entry's bank. A granted entry whose count has fallen to zero is read
+into the writeback stage, which asks the tag array to commit it, and only a
+committed line is offered on ``wb_``.
+
+The tag array writes each entry's next state once a cycle, applying a grant,
+a lookahead link, a snoop and a writeback commit in that order. The snoop path
+has four stages from the input flop: one to the match, one for the match and
+state update, one in the response queue and one into the ``sr_`` output flop.
+The match cycle is the critical one. It holds a 40-bit compare against
+4 x ``POT_ENTRIES`` tags, the hit combined with the grant decode, and the next
+state of the hit entry.
+
+The stages are pipelined for the 1,176 ps period at the slow corner. Taking
+35 ps of uncertainty, 5% of derate (about 60 ps) and about 60 ps for a flop's
+clock-to-output and setup leaves about 1,020 ps, or about 20 logic levels at
+some 50 ps each. A path that starts at a register-file read has 218 ps of
+clock-to-output instead (an estimate from the abstract model), which leaves
+about 850 ps, or about 17 levels.
+
+Clocks
+------
+
+``clk`` (850 MHz, 1.176 ns) enters at the southwest corner, where the link's
+clock spine ends. ``reg_clk`` (100 MHz) enters on the south edge and is
+asynchronous to ``clk``. The two are timed as unrelated clocks, and each path
+between them passes through a two-flop synchronizer or is a held value
+qualified by one (see Interface, Handshake).
+
+The insertion delay from the ``clk`` pin must be 350 ps or less, to balance
+with the link layer, and the skew 80 ps or less. The tag array and banks lie
+far from the corner, so a planned trunk on M6 and M7 with a non-default rule
+carries the clock to a tap near the centre of the register mass, and the tree
+is built from that tap. The trunk runs about 170 um and is given about 90 ps,
+the tree 240 ps, and 20 ps are kept in reserve, which makes up the 350 ps.
+
+The tree builder balances gated branches only when it builds the whole tree.
+Under a trunk of the project's making, each gated net has to be listed, and the gated branches
+are not balanced (84 ps of skew was seen on this kit with 72 gates). The
+first clock tree run therefore decides between one clock gate per tag entry
+under the stock tree and fewer, coarser gates under the trunk, by the
+project's insertion and skew script.
+
+The macros' clock pins hang on the register tree, not on a separate macro tree,
+so they arrive with the flops that feed them. Each macro input needs 50 ps of
+hold at all corners. Summed over 5 x 144, 5 x 142 and 4 x 264 inputs
+(clock pins aside), that is 2,486 pins, so hold is fixed with the kit's delay
+cells and their count is tracked from the first tree.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - mode
+     - clocks
+     - ``scan_en``, ``test_mode``
+     - use
+   * - ``func``
+     - ``clk`` 1.176 ns, ``reg_clk`` 10 ns
+     - 0, 0
+     - normal operation
+   * - ``shift``
+     - both at 10 ns
+     - 1, 1
+     - scan shift
+
+Scan and clock gating
+---------------------
+
+The design has full scan with eight chains, split by clock domain so that no
+chain mixes ``clk`` and ``reg_clk``. Seven chains hold the ``clk`` flops and
+one holds the few ``reg_clk`` flops of the register port. No chain ends on the
+first stage of a synchronizer. The chains are stitched by the flow, so in the
+RTL ``scan_in`` is not read and ``scan_out`` is 0.
+
+Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) behind ``rxe_clock_gate``,
+with the enable on ``ENA`` and ``scan_en`` on the test enable ``SE``. Each
+gate's enable includes its domain's reset, so gated flops see the reset. The
+platform bars SDF* and ICG* cells by default, and the flow lifts that bar for
+scan flops and these clock gates.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each
+is synchronized into its domain by ``rxe_reset_sync`` (two plain flops),
+which drives synchronous resets, because the ASAP7 scan flops have no
+asynchronous reset. With ``test_mode`` at 1 the synchronizer passes the pin
+straight through, so the scan tester controls the reset. What each reset does
+alone and together, and the minimum lengths, are given in Interface, Resets.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 34 18 18
+
+   * - macro
+     - count
+     - use
+     - size (um)
+     - area (um\ :sup:`2`)
+   * - ``fakeregfile_128x64``
+     - 5
+     - store-queue data (4), store-queue header (1)
+     - 8.36 x 33.6
+     - 5 x 280.9 = 1,404.5
+   * - ``fakeregfile_64x64``
+     - 5
+     - lookahead copy (1), bank byte masks (4)
+     - 8.36 x 28.0
+     - 5 x 234.1 = 1,170.4
+   * - ``fakeram7_64x256``
+     - 4
+     - bank data
+     - 33.25 x 46.8
+     - 4 x 1,556.1 = 6,224.4
+   * - total
+     - 14
+     -
+     -
+     - 8,799.3
+
+The store-queue data macros hold one beat a row, with the row addressed by
+line and beat (64 lines x 2 beats = 128 rows, 4 x 64 = 256 bits). The header
+holds each beat's mask and half its line's address, and the lookahead copy one
+line address a row. Each bank's data macro holds one beat of one entry a row
+(32 entries x 2 beats = 64 rows), and its mask macro the byte masks of the
+same rows, set by bit-masked writes. The register files are two-port, with
+registered read data. The 64x256 macro has a single port and full-row writes
+only, which is why a merge into bytes already held needs a read.
+
+The sizes come from the kit's abstract views of these macros, so they and
+every area derived from them are estimates. The kit's simulation models of
+these macros are wrong or empty, so the project keeps models of them.
+
+Floorplan
+---------
+
+The core is a rectangle 1.25 wide to 1 tall, at 50% starting utilization of
+cells and macros over the core. The macros take 8,799 um\ :sup:`2`. The cells
+are estimated at 8,000 um\ :sup:`2`. The tag array's 6,300 scan flops at
+0.36 um\ :sup:`2` (``SDFHx1``) make about 2,300 um\ :sup:`2`, its 10,000
+compare cells at about 0.13 um\ :sup:`2` about 1,300, and the remaining
+34,000 cells or so at the same 0.13 about 4,400. The core is then
+(8,799 + 8,000) / 0.5 = 33,600 um\ :sup:`2`, and with a width of 1.25 times
+the height it is about 205 x 164 um. The first synthesis sets the core from
+the counted cell area in the same way.
+
+The free area is 33,600 - 8,799 = 24,800 um\ :sup:`2`, so the cells fill about
+a third of it on average. Each region is held to a cell density of about
+70%, which leaves room for scan, the clock tree and repair to grow the cells.
+
+.. code-block:: text
+
+                                   north
+    +-----+----+-----+----+--------+----------------------------------+
+    | SQ  |    | SQ  |    |        | m0 | bank 0 >| ch |< bank 1 | m1 |
+    | A   | ch | B   | S  |  tag   |    | data    |    |    data |    |
+    |     |    |     | L  |  array |------- east-west channel --------|
+    |     |    |     |    | (full  | m2 | bank 2 >|    |< bank 3 | m3 |
+    |     |    |     |    | height)|    | data    |    |    data |    |
+    +-----+    +-----+    |        +----------------------------------+
+    | link I/O       |    |        |registers, CDC, writeback arbiter |
+    +*---------------------- rg_, resets, scan -----------------------+
+     clk
+
+    west: st_, gt_, sn_ in, rq_, sr_ out
+    east: wb_, oq_, oa_
+    SQ store-queue macros, S L snoop and lookahead, m0 to m3 bank mask macros
+
+The store-queue macros stand in two columns in the west band and face a shared
+north-south channel, which holds the store input writes and the head reads.
+The tag array takes the full height of the middle column, between the west
+pins and the banks, with the snoop unit and lookahead on its west side, so the
+snoop address travels the least.
+
+The four bank tiles form a quad. Each pair of data macros faces a shared
+north-south channel, and a channel of at least 15 um runs east to west between
+the bank rows, so no bank's buses cross another bank's macro. The head's bus
+into the banks is shared, and the banks' snoop and writeback data are muxed in
+the channels. A mask macro (m0 to m3) stands beside its data macro on the
+tile's outer side. Stacked under their data macros, the masks would make the
+quad 2 x (46.8 + 28.0) + 15 = 164.6 um tall, more than the core. Beside them,
+the quad is 2 x 46.8 + 15 = 108.6 um tall, which leaves a band of about 55 um
+south of it for the registers, the crossing and the writeback arbiter.
+
+The macros keep R0 or MY, so their pins stay on a vertical edge on M4. A
+macro stands flush with a core edge where a row beside it would be under
+14 um. The channels are kept free of cells where buses cross them. Each macro
+blocks M1 to M4, so wires over it use M5 to M7, which the grid shares.
+
+Power grid
+----------
+
+The technology set-up is built by a script that removes M8, M9 and their vias.
+The rails are on M1 and M2 and the straps on M5, M6 and M7. The feed points
+sit on the M7 straps, one VDD and one VSS point in every 40 x 40 um cell of a
+regular array, with the VSS array offset from the VDD array by half a pitch
+(20 um). Over a 205 x 164 um core that is about 20 points for each rail.
+
+Static IR drop must stay within 3% of the supply on each rail (21 mV at the
+typical corner's 0.7 V). The block is one flat level, so the whole 3% belongs
+to it. For the analysis each 64x256 macro draws 3 mW and each two-port macro
+2 mW, which is 4 x 3 + 10 x 2 = 32 mW for the macros (estimates), and the
+cells draw what the workload's activity gives them. The pitch of the M6 and M7 straps is set from this
+budget, and the M6 tracks left over the macros are counted before routing.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers, so the
+insertion delay does not eat into it, but the spread of the port registers
+around the mean does. The west and east inputs go straight into flops and the
+outputs come straight from flops, placed within a few microns of their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - ports
+     - input
+     - output
+     - left inside the block
+   * - link side (``st_``, ``rq_``, ``gt_``, ``sn_``, ``sr_``)
+     - 530 ps
+     - 470 ps
+     - 611 ps for an input, 671 ps for an output
+   * - device-cache side (``wb_``, ``oq_``, ``oa_``)
+     - 410 ps
+     - 410 ps
+     - 731 ps either way
+   * - register port (``rg_``)
+     - 5 ns
+     - 5 ns
+     - 4.965 ns either way
+
+The figures left inside are the period less the budget and 35 ps of setup
+uncertainty. The tightest use of them is a ready input that enables a wide
+output stage, such as ``sr_ready`` into the roughly 300 flops of the ``sr_``
+stage, which has 611 ps for its buffer tree and the flops' setup.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - value
+     - checked by
+   * - main clock
+     - 850 MHz (1,176 ps) at SS, 0.63 V, 100 C, with 5% OCV
+     - sign-off timing
+   * - hold
+     - met at SS and FF
+     - sign-off timing
+   * - uncertainty
+     - 35 ps setup, 8 ps hold
+     - sign-off timing
+   * - port budgets
+     - as in the table above
+     - sign-off timing
+   * - clock insertion
+     - 350 ps or less from the corner pin
+     - project script
+   * - clock skew
+     - 80 ps or less
+     - project script
+   * - SLVT cells
+     - 35% of cells or less, LVT unrestricted
+     - project script
+   * - outline
+     - rectangle 1.25 wide to 1 tall, 50% starting utilization
+     - CI floorplan check
+   * - layers
+     - signals and grid on M1 to M7, no shape on M8, M9 or their vias in
+       the GDS
+     - project script
+   * - static IR drop
+     - 3% per rail, with the macro powers above (estimates)
+     - sign-off power grid
+   * - snoop response without data
+     - leaves within 5 cycles of the snoop (see Interface, Response bound)
+     - testbench
+   * - throughput
+     - 500 store lines, 1,000 snoops and 1,000 requests per 1,000 cycles
+       (see Interface, Throughput)
+     - testbench, ``test=workload``
+   * - size
+     - about 50,000 placed cells (estimate), 14 SRAM macros
+     - sign-off logic check
+
+Protocol model results
+----------------------
+
+The results of the message and pipeline models are given in the protocol
+model document.
+
+Measured results
+----------------
+
+Measured figures for each target are in the run records, and none is given
+here.
