@@ -6,8 +6,9 @@ ordinary operation, limits, errors and mode changes, and the budgets. Each
 finding below is a case that failed, with the fix that the specification now
 holds and the test or run that covers it. Findings R1 to R15 were made against
 the plan. S1 to S6 were made when the engine rules and neighbour rules added to
-the plan were reviewed the same way. A finding stays open until its cover
-exists and passes, or is listed as a miss.
+the plan were reviewed the same way. M1 to M3 are counterexamples that the
+protocol models found while they were written. A finding stays open until its
+cover exists and passes, or is listed as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +61,10 @@ exists and passes, or is listed as a miss.
        line in the same entry. Masked writes only set bits, so ``wb_mask``
        shows bytes that no store wrote.
      - high
-     - A bytes-held bit per entry and beat in flops, cleared at reset, at
-       allocation and when a snoop takes the line. The first merge into a
-       clear beat writes the whole mask row without a read.
+     - A bytes-held bit per entry and beat in flops in each bank, cleared at
+       reset, when a snoop's data read takes the line and when the entry
+       frees after its writeback. The first merge into a clear beat writes
+       the whole mask row without a read.
      - ``test=byte_masks``, also on the netlists from random memory contents
    * - R6
      - Repeated store lines to one pending line land in one single-port bank.
@@ -98,8 +100,8 @@ exists and passes, or is listed as a miss.
      - medium
      - The grant index is checked against ``POT_ENTRIES``, and an index out of
        range sets a sticky error.
-     - ``test=errors``, whose out-of-range grant needs a build with
-       ``POT_ENTRIES`` below 32 (at 32 no index is out of range)
+     - ``test=errors``, which sends grants with indices 24 to 31 at the
+       default ``POT_ENTRIES`` of 24
    * - R10
      - The stock platform settings bar SDF* and ICG* cells, so no scan flop or
        clock gate is ever mapped.
@@ -111,10 +113,10 @@ exists and passes, or is listed as a miss.
        column too small for it, and the first outline left 0.126 um\ :sup:`2`
        a cell.
      - high
-     - About 8,000 um\ :sup:`2` of cells, so a core of about 205 x 164 um set
-       from the first synthesis. The tag array takes the full height of the
-       middle column, the register port moves south of the banks, and every
-       region is held to about 70% cell density.
+     - The core is sized from the cell and macro area counted in each
+       synthesis (the plan, Floorplan). The tag array takes the full height
+       of the middle column, the register port moves south of the banks, and
+       every region is held to about 70% cell density.
      - first placement run record; CI floorplan check (utilization)
    * - R12
      - About 600 wires from bank 1 must cross bank 0's macro on M6, which has
@@ -164,7 +166,7 @@ exists and passes, or is listed as a miss.
      - Engine rule C. Any link, merge or snoop on the entry invalidates the
        staged copy until commit, and an invalid copy is refused and read
        again once the count is zero.
-     - pipeline model; ``test=repeated_line``
+     - pipeline model; ``test=writeback_stall``; ``test=repeated_line``
    * - S3
      - The home presents a snoop of a line while its earlier grant of that
        line waits on ``gt_``, and the snoop reaches the tags first and finds
@@ -181,7 +183,8 @@ exists and passes, or is listed as a miss.
      - high
      - Device-cache rule 6. One unpinned way per set is kept free, and an owned
        answer that would pin the last one is delayed.
-     - message model; ``test=pinned_lines``
+     - ``test=pinned_lines`` alone, because neither model holds cache
+       capacity
    * - S5
      - A request is accepted on ``rq_`` in the cycle in which the snoop
        response's last beat is accepted. The home drops it and the engine
@@ -199,3 +202,33 @@ exists and passes, or is listed as a miss.
        released its pins.
      - ``test=reset_main``, with neighbours that keep running through the
        reset
+   * - M1
+     - The home keeps a request for a line that it received before it snoops
+       the line. The snoop finds the entry pending and sets request-needed,
+       so the entry sends a second request while the first is still live.
+     - high
+     - Home rule 1 in its strong form. When the snoop is accepted, the home
+       drops every request of this port for the line that it has not
+       granted.
+     - message model fault run ``messages_no_home_rule_1_held``;
+       ``test=snoop_race``
+   * - M2
+     - A granted entry is snooped before its first merge, and the response
+       returns the mask macro's stale rows as bytes held, so the home
+       receives bytes that no store wrote.
+     - high
+     - ``sr_mask`` and ``wb_mask`` are the mask rows gated by each beat's
+       bytes-held bit, so a beat without a merge shows a zero mask.
+     - pipeline model fault run ``pipeline_no_response_mask``;
+       ``test=byte_masks``
+   * - M3
+     - A miss answer allocates an entry for a line in the cycle in which a
+       snoop of that line is matched. The match does not see the new tag,
+       and an allocation compared only with the queued responses misses the
+       snoop, so the entry's request leaves inside the snoop's window and the
+       home drops it while the engine takes it as live.
+     - high
+     - Engine rule A. At allocation the line is compared with the snoop in
+       its match stage as well as with every response still outstanding.
+     - pipeline model fault run ``pipeline_no_allocation_sees_match``;
+       ``test=snoop_race``

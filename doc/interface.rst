@@ -17,7 +17,7 @@ Conventions
 -----------
 
 The block has one parameter, ``POT_ENTRIES``, the number of entries in each
-of the four banks (24 to 32, default 32). An entry id is ``{bank[1:0],
+of the four banks (24 to 32, default 24). An entry id is ``{bank[1:0],
 index[4:0]}``, and an id names an entry only when its index is below
 ``POT_ENTRIES``.
 
@@ -388,6 +388,11 @@ consecutive transfers. Idle cycles may come between them, but no beat of
 another line may. A beat may have ``st_mask`` = 0, and so may both beats of a
 line. The engine can take one beat a cycle.
 
+Each accepted beat goes into an input flop and is written into the store
+queue in the next cycle. ``st_ready`` comes from a flop. It is low from the
+cycle after the queue holds 64 lines, counting a line from the write of its
+first beat, until the cycle after the head has read a line out of the queue.
+
 The engine takes ``st_`` transfers in pairs: the first transfer after reset
 opens a pair, the next one closes it, and so on. A transfer whose
 ``st_addr[5]`` does not match its place in the pair (0 for the first, 1 for
@@ -418,15 +423,20 @@ An owned answer means that the device cache owns the line and has taken one
 pin on it for this store line. The store line is then written to the device
 cache as a pinned write (``wb_pinned`` = 1) with its own two beats and masks,
 which releases that pin. Pinned writes are not merged with one another. A
-not-owned answer allocates an entry for the line in the next bank that has a
-free one (round robin), and the store is linked to it.
+not-owned answer allocates an entry for the line, and the store is linked to
+it. The entry is taken from the first bank with a free entry, searching round
+robin from the bank after that of the last allocation, and is the lowest free
+index in that bank. While no entry is free the answer waits, and the answers
+behind it wait too, because answers are acted on in query order.
 
 An allocated entry is pending. It sends one request on ``rq_`` with its line
 address and id, and waits for a grant on ``gt_`` that names its id. Stores
 linked to the entry are merged into its bank while it waits. Once the entry is
 granted and every store linked to it has been merged, its line is written to
 the device cache (``wb_pinned`` = 0) with ``wb_mask`` giving the bytes held,
-and the entry frees when the last beat is accepted.
+and the entry frees when the last beat is accepted. ``wb_mask`` shows only
+bytes that a store has merged. A beat into which no store has merged has
+``wb_mask`` = 0, whatever the mask macro holds.
 
 A writeback is two transfers on ``wb_``: beat 0 with ``wb_last`` = 0, then
 beat 1 with ``wb_last`` = 1, with equal ``wb_addr`` and ``wb_pinned``. While
@@ -434,8 +444,17 @@ beat 1 with ``wb_last`` = 1, with equal ``wb_addr`` and ``wb_pinned``. While
 another line comes between them in any case. Writes of one line leave in the
 order of the stores that they carry.
 
-The engine can have at least 8 queries without an answer. ``oa_ready`` is
-high outside reset, so answers are not held back.
+The writeback stage holds up to four granted lines, one from each bank, and
+one pinned line from the head, and offers them on ``wb_`` in round-robin
+order. Beat 1 of a line is offered in the cycle after its beat 0 is accepted.
+A granted entry frees, and a snoop response that waits for it is released, in
+the cycle after its last beat is accepted.
+
+The engine holds up to 8 queries, each from the lookup that queues it until
+its answer has been acted on, and queues no further query while it holds 8.
+At most 8 queries are therefore without an answer, and the engine reaches 8
+when answers are slow. ``oa_ready`` is high outside reset, so answers are not
+held back. An answer accepted while no query waits for one is ignored.
 
 Entries
 ~~~~~~~
@@ -461,10 +480,10 @@ bytes-held bit for each beat and a snoop hold.
      - committed to ``wb_``, and freed when the last beat is accepted
 
 The request-needed bit is set at allocation and when a snoop finds the entry
-pending or finds it granted with stores still linked. It is cleared when a
-request leaves with no snoop hold on the entry, so an entry never has more
-than one request queued or live. An entry frees only when it has no live
-request.
+pending or finds it granted with stores still linked. It is cleared only when
+a request is accepted on ``rq_`` and counts as live (engine rule B), so an
+entry never has more than one request queued or live. An entry frees only
+when it has no live request.
 
 Each entry's state is written once a cycle. The events of one cycle on one
 entry take effect in this order:
@@ -548,28 +567,58 @@ beats of a response with data are consecutive transfers on ``sr_``, and no
 other response comes between them. A response with data is sent even when no
 byte is held.
 
+The ``sr_mask`` of a response with data is the entry's mask row gated by the
+bytes-held bit of each beat. A beat into which no store has merged has
+``sr_mask`` = 0, whatever the mask macro holds, so a granted entry snooped
+before its first merge answers with two beats and a zero mask.
+
 Responses may leave in any order, and each is matched to its snoop by
 ``sr_id`` alone. The engine does not require the home to use distinct
 ``sn_id`` values. A response that waits for a writeback's last beat holds a
 slot of its own, so snoops of other lines are accepted and answered past it.
 
+Snoop timing
+~~~~~~~~~~~~
+
+The engine has 8 response slots, shared by responses of every kind: those
+ready to leave, those that wait for a writeback, those with data and the one
+in the ``sr_`` output stage. A snoop accepted in cycle n is matched in cycle
+n + 1 and registered with its outcome in cycle n + 2.
+
+``sn_ready`` comes from a flop and is high in the first cycle after reset. In
+any later cycle c it is high when S + R + 1 is 8 or less, where S is the
+number of snoops accepted in cycle c - 2 or earlier whose response's last
+beat was not accepted before cycle c, and R is 1 when ``sn_ready`` was high in
+cycle c - 1. While responses carry no data and leave as soon as they are
+offered, ``sn_ready`` stays high.
+
+A response without data that waits for nothing is offered (``sr_valid``
+high) in cycle n + 3 when, in cycle n + 2, the ``sr_`` stage is empty or its
+beat is accepted, and no other response or second beat is waiting to leave.
+Otherwise it waits in a slot and is offered from cycle n + 4 on. Responses that are ready leave
+oldest first, by the order in which their snoops were accepted. A response
+that waits for a writeback whose last beat is accepted in cycle t is offered
+in cycle t + 2 at the earliest.
+
+Responses with data are served one at a time. The line is read from its bank
+once every merge issued before the match has been written, and its two beats
+leave as consecutive transfers.
+
 Response bound
 ~~~~~~~~~~~~~~
 
-A response without data for a snoop accepted in cycle n has ``sr_valid``
-high in cycle n + 5 or earlier, when all of the following hold:
+A response without data that does not wait for a writeback, to a snoop
+accepted in cycle n, has ``sr_valid`` high in cycle n + 5 or earlier when all
+of the following hold:
 
-* ``sr_ready`` is high from cycle n on.
-* ``wb_ready`` is high from cycle n on.
-* No response with data for an earlier snoop is still to leave.
+* ``sr_ready`` is high in every cycle from n until the response is offered.
+* Every earlier response of the same kind that has not been offered by
+  cycle n meets these conditions itself.
+* No response with data to an earlier snoop is still to leave.
 
-A response that does not wait for a writeback meets the same bound while
-``wb_ready`` is low. A response that waits for a writeback leaves after the
+The bound does not depend on ``wb_ready``, so it holds during a writeback
+stall as well. A response that waits for a writeback leaves after the
 writeback's last beat, and has no bound while ``wb_ready`` is low.
-
-The planned path is one cycle from the input flop to the match, one for the
-match and state update, one in the response queue and one into the ``sr_``
-output flop, so the bound has one cycle to spare.
 
 Registers
 ---------
@@ -593,7 +642,7 @@ are reached through the ``rg_`` port. Bits not listed read 0.
      - STATUS
      - RO
      - store lines queued in [6:0] (0 to 64), entries in use in [15:8] (0
-       to 128), request backlog not empty in [16]
+       to 4 x ``POT_ENTRIES``), request backlog not empty in [16]
    * - 0x08
      - ERROR
      - RW1C
@@ -618,16 +667,27 @@ are reached through the ``rg_`` port. Bits not listed read 0.
      - WRITEBACKS
      - RO, write clears
      - lines whose last ``wb_`` beat was accepted, pinned and granted alike
-   * - other
+   * - 0x20 to 0xFC
      - (none)
      - RO
      - reads 0, writes ignored
 
-All registers except ID read 0 after reset. Counters wrap at 2\ :sup:`32`.
-A write of any value to a counter clears it, and writes to ID and STATUS are
-ignored. An event in the cycle of a clear may or may not be counted.
-STATUS[15:8] counts entries that are not free, and STATUS[16] is set while
-any entry has request-needed set.
+The register is chosen by ``rg_addr[7:2]``. All registers except ID read 0
+after reset. Counters wrap at 2\ :sup:`32`. A write of any value to a counter
+clears it, and writes to ID and STATUS are ignored.
+
+Each counter and error bit takes its event in the cycle after the transfer
+that causes it, so a read sees the event from the second cycle after that
+transfer. ERROR[1] takes its event one cycle later, so a read sees it from
+the third cycle. An event that reaches a counter in the cycle of its clearing
+write is counted, and the counter then reads 1.
+
+STATUS[6:0] counts a store line from the second cycle after its second beat
+is accepted until the head has read the line out of the queue. STATUS[15:8]
+counts the entries that are not free, and follows each allocation and each
+freeing one or two cycles late. STATUS[16] is set, one cycle late, while an
+entry has request-needed set and no snoop hold, or a request is offered on
+``rq_``.
 
 Errors
 ~~~~~~
@@ -668,8 +728,15 @@ The master must keep ``rg_we``, ``rg_addr`` and ``rg_wdata`` unchanged while
 ``rg_req`` or ``rg_ack`` is high, and may raise ``rg_req`` again once
 ``rg_ack`` is low. The engine keeps ``rg_ack`` and ``rg_rdata`` unchanged
 until ``rg_req`` falls. Each rise of ``rg_req`` gives exactly one access.
-The round trip has no fixed latency. It takes about two cycles of each clock
-in each direction for the crossing, and the master must not assume a figure.
+``rg_ack`` stays high until ``rg_req`` falls, however long that takes.
+
+The round trip is set by the crossing. With ``clk`` running at 850 MHz,
+``rg_ack`` rises at the fifth rising edge of ``reg_clk``, counting as the
+first the edge that samples ``rg_req`` high, and falls at the second edge,
+counting as the first the edge that samples ``rg_req`` low. A transfer that
+meets a main reset of minimum length is acknowledged by the seventh edge. A
+synchronizer in silicon can take one edge more, so the master must wait for
+``rg_ack`` and not count edges.
 
 The crossing works as follows. The ``reg_clk`` side registers ``rg_req`` and
 forwards a request level through a two-flop synchronizer into ``clk``. The
@@ -699,8 +766,8 @@ are met.
    * - ``store_lines_per_kcycle``
      - 500 (one line every two cycles)
      - Store lines are spread evenly over the four banks. Grants come within
-       256 cycles of their requests and answers within 16 cycles of their
-       queries.
+       8 x ``POT_ENTRIES`` cycles of their requests (192 at the default
+       size) and answers within 16 cycles of their queries.
        ``rq_ready``, ``sr_ready``, ``oq_ready`` and ``wb_ready`` are high.
    * - ``snoops_per_kcycle``
      - 1,000 (one a cycle)
@@ -718,13 +785,14 @@ Each figure is counted in events per 1,000 cycles of ``clk``.
 
 The store rate rests on the entry count and the bank port. At one line every
 two cycles, each to a new line, an entry is allocated every two cycles and is
-held until its writeback ends, so at ``POT_ENTRIES`` = 32 the 128 entries
-cover a grant latency of up to 128 x 2 = 256 cycles. Eight queries in flight at one query
-every two cycles cover an answer latency of up to 16 cycles. Each bank has a
-single-port data macro, one access a cycle. Spread over four banks, a bank
-sees one line every eight cycles. Two writes for the line, two reads for a
-merge into bytes already held, two for its writeback and two for a snoop's
-data fill those eight cycles at most.
+held until its writeback ends, so the 96 entries of the default size cover a
+grant latency of up to 96 x 2 = 192 cycles (256 cycles at ``POT_ENTRIES`` =
+32). Eight queries in flight at one query every two cycles cover an answer
+latency of up to 16 cycles. Each bank has a single-port data macro, one
+access a cycle. Spread over four banks, a bank sees one line every eight
+cycles. Two writes for the line, two reads for a merge into bytes already
+held, two for its writeback and two for a snoop's data fill those eight
+cycles at most.
 
 Stores that keep returning to lines of one bank run at that bank's rate. A
 beat that merges into bytes already held needs a read before its write, so
@@ -740,8 +808,10 @@ coalesced, because each needs its own query and pin, and run at one line for
 each answer latency.
 
 Requests are picked round robin from the entries with request-needed set,
-one a cycle. Snoops whose responses carry data take two beats of ``sr_``
-each, so they are accepted at one every two cycles at most.
+one a cycle. A pick is held for one cycle before it loads the ``rq_`` stage,
+which adds a cycle of latency but does not lower the rate. Snoops whose
+responses carry data take two beats of ``sr_`` each, so they are accepted at
+one every two cycles at most.
 
 Meeting cases
 -------------
@@ -778,13 +848,26 @@ follows.
    * - request accepted on ``rq_`` in the cycle in which a snoop response's
        last beat for that line is accepted
      - The home drops the request, and the engine sends it again.
+   * - request for a line accepted on ``rq_`` in the cycle in which a snoop
+       of that line is accepted on ``sn_``
+     - The snoop is outstanding in that cycle, so the home drops the request,
+       and the engine sends it again after the response's last beat is
+       accepted.
    * - request for a line accepted on ``rq_`` while a snoop of that line is
        outstanding
      - The home drops the request, and the engine sends it again after the
        response's last beat is accepted.
-   * - entry allocated for a line while a snoop of that line is outstanding
+   * - request that reaches the home while a snoop of its line is offered on
+       ``sn_`` and not yet accepted
+     - The request is live until the snoop is accepted. The home then drops
+       it, the snoop finds the entry pending, and the engine sends the request
+       again after the response's last beat is accepted.
+   * - entry allocated for a line while a snoop of that line is outstanding,
+       including the cycles in which the snoop is accepted and matched
      - The entry's request waits until the response's last beat is
-       accepted, as if the snoop had found it pending.
+       accepted, as if the snoop had found it pending. The allocation is
+       compared with the snoop being matched as well as with every response
+       still outstanding.
    * - two store lines to a line that the device cache owns
      - Each gets its own query, answer, pin and pinned write. The second
        query leaves only after the first answer.
@@ -795,8 +878,8 @@ follows.
      - The response, without data, leaves after the writeback's last beat,
        and other snoops pass it.
    * - two snoops of one line outstanding
-     - Each is answered from the state left by the snoops matched before
-       it, and their responses may leave in either order.
+     - The home never presents a second snoop of a line before the first
+       one's response is complete (home rule 3).
    * - snoop of a line that has only pinned stores queued
      - No entry matches, so the response is one beat without data. The
        pinned writes are not affected.
@@ -813,8 +896,8 @@ follows.
      - The order on ``sr_`` is free, and ``sr_id`` matches each response to
        its snoop.
    * - register access and an event on the same counter or error bit
-     - An error bit stays set. An event on a counter being cleared may or
-       may not be counted.
+     - An error bit stays set. An event that reaches a counter in the cycle
+       of its clearing write is counted, and the counter reads 1.
 
 Order
 ~~~~~
@@ -851,27 +934,35 @@ Home
 ~~~~
 
 #. While a snoop of this port for a line is outstanding, the home holds no
-   request from this port for that line. It drops every request for the line
-   that it has not granted when it presents the snoop, and every one that it
-   receives while the snoop is outstanding, including one accepted in the
-   cycle of the response's last beat. It sends no grant for a dropped
-   request.
+   request from this port for that line. When the snoop is accepted on
+   ``sn_``, the home drops every request for the line that it has not
+   granted, including one that it received while the snoop was offered and
+   not yet accepted. It also drops every one that it receives while the snoop
+   is outstanding, including one accepted on ``rq_`` in the cycle in which the
+   snoop is accepted and one accepted in the cycle of the response's last
+   beat. It sends no grant for a dropped request.
 #. The home receives this port's requests and snoop responses in the order
    in which they leave. Within one cycle, rule 1 decides.
-#. The home presents a snoop for a line on ``sn_`` no earlier than the cycle
-   in which every earlier grant of that line to this port is accepted on
-   ``gt_``. A grant and a snoop accepted in one cycle take effect in one
-   update cycle, grant first.
+#. The home may snoop this port for any line at any time, including a line
+   that it has not granted to this port. It never has two snoops of one line
+   outstanding, and presents no grant for a line while its snoop of that line
+   is outstanding. It presents a snoop for a line on ``sn_`` no earlier than
+   the cycle in which every earlier grant of that line to this port is
+   accepted on ``gt_``. A grant and a snoop accepted in one cycle take effect
+   in one update cycle, grant first.
 #. The home sends exactly one grant for every live request that it does not
-   drop, after any latency. Up to 256 cycles does not slow stores at the full
-   rate.
+   drop, after any latency. A latency of up to 8 x ``POT_ENTRIES`` cycles
+   (192 at the default size) does not slow stores at the full rate.
 
 Device cache
 ~~~~~~~~~~~~
 
 5. The device cache answers queries in order. An owned answer takes one pin
    on the line. It counts pins per line and never gives up a line while a
-   pin is held. A write with ``wb_pinned`` = 1 releases exactly one pin.
+   pin is held. A write with ``wb_pinned`` = 1 releases exactly one pin. It
+   gains a line only through a write with ``wb_pinned`` = 0 from this engine,
+   unless it already owns the line, and gives a line up only when the home
+   recalls it and no pin is held.
 6. The device cache takes a write with ``wb_pinned`` = 0 without waiting for
    a pin to be released. To do so it keeps one unpinned way free in each
    set, and delays an owned answer that would pin the last one until a pin is
@@ -906,11 +997,12 @@ ports.
        whatever the entry's state was at the snoop, and including an entry
        allocated for the line in that time.
    * - B
-     - A request already offered on ``rq_`` when the hold begins stays
-       offered. If it is accepted within the hold, including the cycle of the
-       response's last beat, it counts as dropped, and the same entry sends
-       its request again after the hold ends. Only a request accepted outside
-       a hold is live.
+     - A request already offered on ``rq_`` when a snoop of its line is
+       accepted stays offered. If it is accepted while the snoop is
+       outstanding, from the cycle of the snoop's acceptance to the cycle of
+       the response's last beat, it counts as dropped, and the same entry
+       sends its request again after the hold ends. Only a request accepted
+       outside that window is live.
    * - C
      - A granted line is written on ``wb_`` with every store linked to its
        entry before its commit. A line that left on ``sr_`` is not written on
@@ -928,8 +1020,8 @@ ports.
        above. A response that waits for a writeback holds a slot of its own.
        Responses may leave out of order, each with its ``sn_id``.
    * - G
-     - ``oa_ready`` is high outside reset. At least 8 queries can be without
-       an answer.
+     - ``oa_ready`` is high outside reset. Up to 8 queries can be without an
+       answer.
 
 Resets
 ------
@@ -997,10 +1089,13 @@ Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``reg_clk`` side returns to idle, with ``rg_ack`` and its request level
-low. The ``clk`` domain keeps running, and its acknowledge level falls once it
-sees the request level low. A transfer in flight is abandoned. A write may or
-may not have been performed, and the master must start the transfer again
-after the reset. If ``rg_req`` is high in the first ``reg_clk`` cycle after
+low. The ``clk`` domain keeps running, with its registers unchanged, and its
+acknowledge level falls once it sees the request level low. A transfer in
+flight is abandoned. Its access has been performed once or not at all, and
+the master must start the transfer again after the reset. ``clk`` must run
+during a register-port reset, because its minimum length counts on the
+``clk`` side lowering its acknowledge level, which takes about three cycles
+of ``clk``. If ``rg_req`` is high in the first ``reg_clk`` cycle after
 the reset ends, it is taken as a new request. The ``reg_clk`` side forwards it
 once the acknowledge level of any abandoned transfer has fallen.
 

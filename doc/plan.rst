@@ -9,11 +9,12 @@ the device cache on its east side. The home snoops the engine, which answers
 from its tags. The block is built on ASAP7 with the metal stack cut at M7,
 and is timed at 850 MHz at the slow corner.
 
-The block is one flat level, ``rxe``, of about 50,000 placed cells (an
-estimate) and 14 SRAM macros. A partition would cut the path from the snoop
-input to the tags, and with it the race between a grant and a snoop, so none
-is used. What you see at the ports and registers is given in the interface
-document, and this document covers how the block is built.
+The block is one flat level, ``rxe``, with 14 SRAM macros. The requirements
+estimate it at about 50,000 placed cells, and the first synthesis counts about
+75,500 (see Size). A partition would cut the path from the snoop input to the
+tags, and with it the race between a grant and a snoop, so none is used.
+What you see at the ports and registers is given in the interface document,
+and this document covers how the block is built.
 
 Units and pipeline
 ------------------
@@ -36,8 +37,8 @@ Units and pipeline
      -
    * - ``rxe_tag_array``
      - 4 x ``POT_ENTRIES`` tags and states in flops with the snoop and
-       lookahead match ports, grants by id, allocation, commit, counts,
-       request-needed and bytes-held bits
+       lookahead match ports, grants by id, allocation, commit, counts and
+       request-needed bits
      -
    * - ``rxe_head``
      - reads each line at the head and sends a pinned line to the writeback
@@ -46,7 +47,7 @@ Units and pipeline
      -
    * - ``rxe_pot_bank`` (x4)
      - merge by read, modify and write, writeback read and snoop data read,
-       arbitrated on the single port
+       arbitrated on the single port, and the bytes-held bits of its entries
      - 1 x ``fakeram7_64x256`` (data), 1 x ``fakeregfile_64x64`` (byte
        masks) each
    * - ``rxe_snoop``
@@ -83,9 +84,11 @@ into the writeback stage, which asks the tag array to commit it, and only a
 committed line is offered on ``wb_``.
 
 The tag array writes each entry's next state once a cycle, applying a grant,
-a lookahead link, a snoop and a writeback commit in that order. The snoop path
-has four stages from the input flop: one to the match, one for the match and
-state update, one in the response queue and one into the ``sr_`` output flop.
+a lookahead link, a snoop and a writeback commit in that order. A snoop is
+matched and the entry updated in the cycle after its input flop loads, and
+the outcome is registered in the next cycle. From there a response goes
+straight into the ``sr_`` output flop when nothing is queued ahead of it, and
+otherwise into one of eight response slots (see Interface, Snoop timing).
 The match cycle is the critical one. It holds a 40-bit compare against
 4 x ``POT_ENTRIES`` tags, the hit combined with the grant decode, and the next
 state of the hit entry.
@@ -96,6 +99,23 @@ clock-to-output and setup leaves about 1,020 ps, or about 20 logic levels at
 some 50 ps each. A path that starts at a register-file read has 218 ps of
 clock-to-output instead (an estimate from the abstract model), which leaves
 about 850 ps, or about 17 levels.
+
+Size
+----
+
+``POT_ENTRIES`` sets the entries in each bank, and the requirements accept
+24 to 32. The first synthesis of the RTL, in the flow's synthesis step with
+the slow-corner libraries, counted 84,233 cells with 18,889 flops at 32, and
+75,487 cells with 17,153 flops at 24, for 19,717 um\ :sup:`2` including the
+macros. The default is 24, the size that comes nearest the requirements'
+estimate of 50,000 cells. The block is still about 50% above that estimate.
+Most of the cells go to the tag array's two 40-bit match ports (snoop and
+lookahead) over every entry, to the writeback stage, which holds up to four
+granted lines and a pinned one, and to the snoop data path. The range 24 to 32
+is kept, and no logic is added or removed to reach a size.
+
+With 24 entries a bank, the 96 entries cover a grant latency of up to
+192 cycles at the full store rate (see Interface, Throughput).
 
 Clocks
 ------
@@ -114,11 +134,12 @@ is built from that tap. The trunk runs about 170 um and is given about 90 ps,
 the tree 240 ps, and 20 ps are kept in reserve, which makes up the 350 ps.
 
 The tree builder balances gated branches only when it builds the whole tree.
-Under a trunk of the project's making, each gated net has to be listed, and the gated branches
-are not balanced (84 ps of skew was seen on this kit with 72 gates). The
-first clock tree run therefore decides between one clock gate per tag entry
-under the stock tree and fewer, coarser gates under the trunk, by the
-project's insertion and skew script.
+Under a trunk of the project's making, each gated net has to be listed, and
+the gated branches are not balanced (84 ps of skew was seen on this kit with
+72 gates). The first clock tree run therefore decides between one clock gate
+per tag entry under the stock tree and fewer, coarser gates under the trunk,
+by the project's insertion and skew script. The RTL has one clock gate per
+tag entry, 96 of its 123 gates at the default size.
 
 The macros' clock pins hang on the register tree, not on a separate macro tree,
 so they arrive with the flops that feed them. Each macro input needs 50 ps of
@@ -208,10 +229,20 @@ The store-queue data macros hold one beat a row, with the row addressed by
 line and beat (64 lines x 2 beats = 128 rows, 4 x 64 = 256 bits). The header
 holds each beat's mask and half its line's address, and the lookahead copy one
 line address a row. Each bank's data macro holds one beat of one entry a row
-(32 entries x 2 beats = 64 rows), and its mask macro the byte masks of the
-same rows, set by bit-masked writes. The register files are two-port, with
-registered read data. The 64x256 macro has a single port and full-row writes
-only, which is why a merge into bytes already held needs a read.
+(up to 32 entries x 2 beats = 64 rows, of which 24 entries use 48), and its
+mask macro the byte masks of the same rows, set by bit-masked writes. The
+spare bits of each mask row hold half of the entry's line address, so the
+writeback takes ``wb_addr`` from the bank and needs no second 40-bit
+multiplexer over the tags. The register files are two-port, with registered
+read data. The 64x256 macro has a single port and full-row writes only, which
+is why a merge into bytes already held needs a read.
+
+Each bank keeps a bytes-held bit for each of its entries and beats in flops.
+A bit is cleared at reset, by the snoop data read that takes the line and
+when the entry frees after its writeback. The first merge with a non-zero
+mask into a clear beat writes the data row and the whole mask row without a
+read and sets the bit. The masks read for a writeback or a snoop response are
+gated by these bits, so stale rows in the mask macro never reach a port.
 
 The sizes come from the kit's abstract views of these macros, so they and
 every area derived from them are estimates. The kit's simulation models of
@@ -221,17 +252,22 @@ Floorplan
 ---------
 
 The core is a rectangle 1.25 wide to 1 tall, at 50% starting utilization of
-cells and macros over the core. The macros take 8,799 um\ :sup:`2`. The cells
-are estimated at 8,000 um\ :sup:`2`. The tag array's 6,300 scan flops at
-0.36 um\ :sup:`2` (``SDFHx1``) make about 2,300 um\ :sup:`2`, its 10,000
-compare cells at about 0.13 um\ :sup:`2` about 1,300, and the remaining
-34,000 cells or so at the same 0.13 about 4,400. The core is then
-(8,799 + 8,000) / 0.5 = 33,600 um\ :sup:`2`, and with a width of 1.25 times
-the height it is about 205 x 164 um. The first synthesis sets the core from
-the counted cell area in the same way.
+cells and macros over the core. The macros' footprints take
+8,799 um\ :sup:`2`. The first synthesis reports 19,717 um\ :sup:`2` at the
+default size, in which the macros count at their Liberty areas
+(8,592 um\ :sup:`2`, a little below their footprints), so the standard cells
+take 19,717 - 8,592 = 11,125 um\ :sup:`2`. The core is then
+(11,125 + 8,799) / 0.5 = 39,850 um\ :sup:`2`, and with a width of 1.25 times
+the height it is about 223 x 179 um.
 
-The free area is 33,600 - 8,799 = 24,800 um\ :sup:`2`, so the cells fill about
-a third of it on average. Each region is held to a cell density of about
+The flow does not use these figures. Its floorplan step counts the footprints
+of the cells and macros in the scan-inserted netlist of each synthesis and
+sizes the core in the same way, so the core follows the design. Scan flops are
+larger than the plain flops counted above, so the core it sets is somewhat
+larger.
+
+The free area is 39,850 - 8,799 = 31,050 um\ :sup:`2`, so the cells fill about
+36% of it on average. Each region is held to a cell density of about
 70%, which leaves room for scan, the clock tree and repair to grow the cells.
 
 .. code-block:: text
@@ -264,9 +300,10 @@ the bank rows, so no bank's buses cross another bank's macro. The head's bus
 into the banks is shared, and the banks' snoop and writeback data are muxed in
 the channels. A mask macro (m0 to m3) stands beside its data macro on the
 tile's outer side. Stacked under their data macros, the masks would make the
-quad 2 x (46.8 + 28.0) + 15 = 164.6 um tall, more than the core. Beside them,
-the quad is 2 x 46.8 + 15 = 108.6 um tall, which leaves a band of about 55 um
-south of it for the registers, the crossing and the writeback arbiter.
+quad 2 x (46.8 + 28.0) + 15 = 164.6 um tall, which would leave about 14 um of
+the core's height. Beside them, the quad is 2 x 46.8 + 15 = 108.6 um tall,
+which leaves a band of about 70 um south of it for the registers, the crossing
+and the writeback arbiter.
 
 The macros keep R0 or MY, so their pins stay on a vertical edge on M4. A
 macro stands flush with a core edge where a row beside it would be under
@@ -280,14 +317,16 @@ The technology set-up is built by a script that removes M8, M9 and their vias.
 The rails are on M1 and M2 and the straps on M5, M6 and M7. The feed points
 sit on the M7 straps, one VDD and one VSS point in every 40 x 40 um cell of a
 regular array, with the VSS array offset from the VDD array by half a pitch
-(20 um). Over a 205 x 164 um core that is about 20 points for each rail.
+(20 um). Over a core of about 223 x 179 um that is about 25 points for each
+rail.
 
 Static IR drop must stay within 3% of the supply on each rail (21 mV at the
 typical corner's 0.7 V). The block is one flat level, so the whole 3% belongs
 to it. For the analysis each 64x256 macro draws 3 mW and each two-port macro
 2 mW, which is 4 x 3 + 10 x 2 = 32 mW for the macros (estimates), and the
-cells draw what the workload's activity gives them. The pitch of the M6 and M7 straps is set from this
-budget, and the M6 tracks left over the macros are counted before routing.
+cells draw what the workload's activity gives them. The pitch of the M6 and
+M7 straps is set from this budget, and the M6 tracks left over the macros are
+counted before routing.
 
 Port budgets
 ------------
@@ -384,5 +423,5 @@ model document.
 Measured results
 ----------------
 
-Measured figures for each target are in the run records, and none is given
-here.
+Apart from the synthesis counts under Size, the measured figures for each
+target are in the run records.

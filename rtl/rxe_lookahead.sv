@@ -3,7 +3,7 @@
 module rxe_lookahead
   import rxe_pkg::*;
 #(
-  parameter int POT_ENTRIES = 32,
+  parameter int POT_ENTRIES = 24,
   localparam int ENTRIES = BANKS * POT_ENTRIES
 ) (
   input  logic                  clk,

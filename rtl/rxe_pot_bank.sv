@@ -3,7 +3,7 @@
 module rxe_pot_bank
   import rxe_pkg::*;
 #(
-  parameter int POT_ENTRIES = 32
+  parameter int POT_ENTRIES = 24
 ) (
   input  logic                   clk,
   input  logic                   rst,
