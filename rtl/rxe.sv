@@ -157,7 +157,6 @@ module rxe
   logic [BANKS-1:0]                    merge_finishing;
   logic [BANKS-1:0]                    merge_active;
   logic [BANKS-1:0][INDEX_BITS-1:0]    merge_index;
-  logic [BANKS-1:0]                    snoop_read_free;
   logic [BANKS-1:0]                    writeback_read;
   logic [BANKS-1:0][INDEX_BITS-1:0]    writeback_read_index;
   logic [BANKS-1:0]                    writeback_started;
@@ -351,7 +350,6 @@ module rxe
     .merge_pending    (merge_pending),
     .merge_finishing  (merge_finishing),
     .older_snoop      (older_snoop),
-    .read_free        (snoop_read_free),
     .read_valid       (snoop_read),
     .read_index       (snoop_read_index),
     .bank_snoop_valid (out_snoop),
@@ -407,6 +405,7 @@ module rxe
     .head_busy_valid     (head_busy_valid),
     .head_entry          (head_entry),
     .merge_free          (merge_free),
+    .merge_finishing     (merge_finishing),
     .pinned_free         (pinned_free),
     .bank_load           (bank_load),
     .pinned_load         (pinned_load),
@@ -437,7 +436,6 @@ module rxe
       .older_snoop       (older_snoop[b]),
       .snoop_read        (snoop_read[b]),
       .snoop_index       (snoop_read_index),
-      .snoop_read_free   (snoop_read_free[b]),
       .writeback_read    (writeback_read[b]),
       .writeback_index   (writeback_read_index[b]),
       .writeback_started (writeback_started[b]),

@@ -32,6 +32,7 @@ module rxe_head
 
   // Line bus into the banks and the writeback unit
   input  logic [BANKS-1:0]             merge_free,
+  input  logic [BANKS-1:0]             merge_finishing,
   input  logic                         pinned_free,
   output logic [BANKS-1:0]             bank_load,
   output logic                         pinned_load,
@@ -53,6 +54,11 @@ module rxe_head
   logic [5:0]              head_line;
   logic                    second;
   logic                    read_issue;
+  logic                    read_beat;
+  logic                    read_pinned;
+  logic                    read_fresh;
+  logic                    read_join;
+  logic [ID_BITS-1:0]      read_entry;
   logic                    arrival;
   logic                    arrival_beat;
   logic                    arrival_pinned;
@@ -76,8 +82,9 @@ module rxe_head
   logic                    complete;
   logic                    next_joins;
   logic                    target_free;
+  logic                    target_free_next;
+  logic                    join_in_flight;
   logic                    handoff;
-  logic                    empty;
   logic                    joins;
   logic                    register_gate_enable;
   logic                    register_clk;
@@ -124,19 +131,21 @@ module rxe_head
   // Keep the line while the next one joins it, else hand it on when its target is free
   assign next_joins = !second & next_valid & !next_pinned & !current_pinned & (next_entry == current_entry);
   assign target_free = current_pinned ? pinned_free : merge_free[current_entry[6:5]];
-  assign handoff = complete & target_free & !next_joins;
-  assign empty = !occupied | handoff;
-  assign joins = occupied & !handoff & next_joins;
+  assign target_free_next = target_free | (!current_pinned & merge_finishing[current_entry[6:5]]);
+  assign join_in_flight = queue_read_enable & read_join;
+  assign handoff = complete & target_free & !next_joins & !join_in_flight;
+  assign joins = occupied & next_joins;
 
-  // Read one beat a cycle, the second always after the first
-  assign read_issue = second | (next_valid & (empty | joins));
-  assign queue_read_enable = read_issue;
-  assign queue_read_address = {head_line, second};
+  // Decide a read one cycle ahead of the macro. A line that does not join may be read once the target of the
+  // register's line is free in the next cycle, because that line is then complete and handed on before the new
+  // beat arrives.
+  assign read_issue = second | (next_valid & (!occupied | target_free_next | joins));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_line <= '0;
       second <= 1'b0;
+      queue_read_enable <= 1'b0;
       arrival <= 1'b0;
     end
     else begin
@@ -144,20 +153,28 @@ module rxe_head
         second <= !second;
         head_line <= head_line + 6'(second);
       end
-      arrival <= read_issue;
+      queue_read_enable <= read_issue;
+      arrival <= queue_read_enable;
+    end
+  end
+
+  // Register the read and its route
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      queue_read_address <= {head_line, second};
+      read_beat <= second;
+      read_pinned <= next_pinned;
+      read_entry <= next_entry;
+      read_fresh <= !second & !joins;
+      read_join <= second ? read_join : joins;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      arrival_beat <= second;
-      arrival_pinned <= next_pinned;
-      arrival_entry <= next_entry;
-      arrival_fresh <= !second & empty;
-    end
-    else begin
-      arrival_fresh <= 1'b0;
-    end
+    arrival_beat <= read_beat;
+    arrival_pinned <= read_pinned;
+    arrival_entry <= read_entry;
+    arrival_fresh <= queue_read_enable & read_fresh;
   end
 
   assign line_freed = arrival & arrival_beat;
@@ -194,9 +211,11 @@ module rxe_head
   );
 
   always_ff @(posedge register_clk) begin
-    held_data <= next_data;
-    held_mask <= next_mask;
-    held_address <= next_address;
+    for (int k = 0; k < 2; k++) begin
+      held_data[k] <= next_data[k];
+      held_mask[k] <= next_mask[k];
+      held_address[k] <= next_address[k];
+    end
   end
 
   always_ff @(posedge clk) begin

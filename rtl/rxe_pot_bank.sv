@@ -25,7 +25,6 @@ module rxe_pot_bank
   // Snoop data read
   input  logic                   snoop_read,
   input  logic [INDEX_BITS-1:0]  snoop_index,
-  output logic                   snoop_read_free,
 
   // Writeback read
   input  logic                   writeback_read,
@@ -93,18 +92,36 @@ module rxe_pot_bank
   logic [BEAT_BITS-1:0]   data_write_data;
   logic [BEAT_BITS-1:0]   data_read_data;
   logic                   mask_read;
-  logic [5:0]             mask_read_row;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]            mask_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                   mask_write;
   logic [5:0]             mask_write_row;
-  logic [63:0]            mask_write_data;
-  logic [63:0]            mask_write_mask;
+  logic [51:0]            mask_write_data;
+  logic [MASK_BITS-1:0]   mask_write_mask;
   logic                   write_beat;
   logic                   write_modified;
 
+  // Macro input registers
+  logic                   macro_data_enable;
+  logic                   macro_data_write;
+  logic [5:0]             macro_data_row;
+  logic [BEAT_BITS-1:0]   macro_write_data;
+  logic                   macro_mask_read;
+  logic                   macro_mask_write;
+  logic [5:0]             macro_mask_write_row;
+  logic [51:0]            macro_mask_write_data;
+  logic [MASK_BITS-1:0]   macro_mask_write_mask;
+  logic                   write_data_gate_enable;
+  logic                   write_data_clk;
+  logic                   mask_data_gate_enable;
+  logic                   mask_data_clk;
+
   // Output register capture
+  logic                   issue_snoop;
+  logic                   issue_writeback;
+  logic                   issue_beat;
+  logic                   issue_held;
   logic                   read_returning;
   logic                   read_snoop;
   logic                   read_writeback;
@@ -150,7 +167,6 @@ module rxe_pot_bank
   assign finish_merge = ((step == STEP_MERGE_1) & (op_modify == 2'b00)) | (step == STEP_WRITE_1);
   assign merge_finishing = finish_merge;
   assign writeback_started = start_writeback;
-  assign snoop_read_free = !snoop_valid;
 
   always_comb begin
     step_next = step;
@@ -233,8 +249,6 @@ module rxe_pot_bank
     data_enable = 1'b0;
     data_write = 1'b0;
     data_row = {op_line, 1'b0};
-    write_beat = 1'b0;
-    write_modified = 1'b0;
     if (start_snoop) begin
       data_enable = 1'b1;
       data_row = {snoop_line, 1'b0};
@@ -256,28 +270,27 @@ module rxe_pot_bank
       data_enable = merge_nonzero[1];
       data_write = !op_modify[1];
       data_row = {op_line, 1'b1};
-      write_beat = 1'b1;
     end
     else if (step == STEP_WRITE_0) begin
       data_enable = op_modify[0];
       data_write = 1'b1;
       data_row = {op_line, 1'b0};
-      write_modified = 1'b1;
     end
     else if (step == STEP_WRITE_1) begin
       data_enable = op_modify[1];
       data_write = 1'b1;
       data_row = {op_line, 1'b1};
-      write_beat = 1'b1;
-      write_modified = 1'b1;
     end
   end
+
+  assign write_beat = (step == STEP_MERGE_1) | (step == STEP_WRITE_1);
+  assign write_modified = (step == STEP_WRITE_0) | (step == STEP_WRITE_1);
 
   // Merge the new bytes over the old row, or write the new beat whole into a clear row
   always_comb begin
     for (int j = 0; j < MASK_BITS; j++) begin
       if (write_modified & !merge_mask[write_beat][j]) begin
-        data_write_data[j * 8 +: 8] = out_data[j * 8 +: 8];
+        data_write_data[j * 8 +: 8] = data_read_data[j * 8 +: 8];
       end
       else begin
         data_write_data[j * 8 +: 8] = merge_data[write_beat][j * 8 +: 8];
@@ -285,12 +298,40 @@ module rxe_pot_bank
     end
   end
 
+  // Register the data macro inputs next to the macro
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_data_enable <= 1'b0;
+    end
+    else begin
+      macro_data_enable <= data_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_data_write <= data_write;
+    macro_data_row <= data_row;
+  end
+
+  assign write_data_gate_enable = (data_enable & data_write) | rst;
+
+  rxe_clock_gate u_write_data_gate (
+    .clk       (clk),
+    .enable    (write_data_gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    macro_write_data <= data_write_data;
+  end
+
   rxe_sram_1p_64x256 u_data (
     .clk          (clk),
-    .enable       (data_enable),
-    .write_enable (data_write),
-    .address      (data_row),
-    .write_data   (data_write_data),
+    .enable       (macro_data_enable),
+    .write_enable (macro_data_write),
+    .address      (macro_data_row),
+    .write_data   (macro_write_data),
     .read_data    (data_read_data)
   );
 
@@ -299,27 +340,53 @@ module rxe_pot_bank
     mask_write = start_merge | (step == STEP_MERGE_1);
     mask_write_row = start_merge ? {merge_line, 1'b0} : {op_line, 1'b1};
     if (start_merge) begin
-      mask_write_data = {12'b0, merge_address[0], start_held[0] ? {MASK_BITS{1'b1}} : merge_mask[0]};
-      mask_write_mask = {12'b0, {20{1'b1}}, start_held[0] ? merge_mask[0] : {MASK_BITS{merge_nonzero[0]}}};
+      mask_write_data = {merge_address[0], start_held[0] ? {MASK_BITS{1'b1}} : merge_mask[0]};
+      mask_write_mask = start_held[0] ? merge_mask[0] : {MASK_BITS{merge_nonzero[0]}};
     end
     else begin
-      mask_write_data = {12'b0, merge_address[1], op_held ? {MASK_BITS{1'b1}} : merge_mask[1]};
-      mask_write_mask = {12'b0, {20{1'b1}}, op_held ? merge_mask[1] : {MASK_BITS{merge_nonzero[1]}}};
+      mask_write_data = {merge_address[1], op_held ? {MASK_BITS{1'b1}} : merge_mask[1]};
+      mask_write_mask = op_held ? merge_mask[1] : {MASK_BITS{merge_nonzero[1]}};
     end
   end
 
   assign mask_read = start_snoop | start_writeback | (step == STEP_READ_1);
-  assign mask_read_row = data_row;
+
+  // Register the mask macro inputs; the read row is the data macro's
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_mask_read <= 1'b0;
+      macro_mask_write <= 1'b0;
+    end
+    else begin
+      macro_mask_read <= mask_read;
+      macro_mask_write <= mask_write;
+    end
+  end
+
+  assign mask_data_gate_enable = mask_write | rst;
+
+  rxe_clock_gate u_mask_data_gate (
+    .clk       (clk),
+    .enable    (mask_data_gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (mask_data_clk)
+  );
+
+  always_ff @(posedge mask_data_clk) begin
+    macro_mask_write_row <= mask_write_row;
+    macro_mask_write_data <= mask_write_data;
+    macro_mask_write_mask <= mask_write_mask;
+  end
 
   rxe_sram_2p_64x64 u_mask (
     .clk           (clk),
-    .read_enable   (mask_read),
-    .read_address  (mask_read_row),
+    .read_enable   (macro_mask_read),
+    .read_address  (macro_data_row),
     .read_data     (mask_read_data),
-    .write_enable  (mask_write),
-    .write_address (mask_write_row),
-    .write_data    (mask_write_data),
-    .write_mask    (mask_write_mask)
+    .write_enable  (macro_mask_write),
+    .write_address (macro_mask_write_row),
+    .write_data    ({12'b0, macro_mask_write_data}),
+    .write_mask    ({12'b0, {20{1'b1}}, macro_mask_write_mask})
   );
 
   // Bytes held: set by a merge, cleared by the snoop that takes the line and when the entry frees
@@ -346,7 +413,7 @@ module rxe_pot_bank
     end
   end
 
-  // Output register, one cycle behind each read
+  // Output register, one cycle behind each macro read
   always_ff @(posedge clk) begin
     if (rst) begin
       read_returning <= 1'b0;
@@ -354,17 +421,21 @@ module rxe_pot_bank
       out_writeback <= 1'b0;
     end
     else begin
-      read_returning <= data_enable & !data_write;
+      read_returning <= macro_data_enable & !macro_data_write;
       out_snoop <= read_snoop & read_returning;
       out_writeback <= read_writeback & read_returning;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_snoop <= (start_snoop | ((step == STEP_READ_1) & op_snoop));
-    read_writeback <= (start_writeback | ((step == STEP_READ_1) & !op_snoop));
-    read_beat <= (step == STEP_READ_1);
-    read_held <= (step == STEP_READ_1) ? op_held : held[0][data_row[5:1]];
+    issue_snoop <= (start_snoop | ((step == STEP_READ_1) & op_snoop));
+    issue_writeback <= (start_writeback | ((step == STEP_READ_1) & !op_snoop));
+    issue_beat <= (step == STEP_READ_1);
+    issue_held <= (step == STEP_READ_1) ? op_held : held[0][data_row[5:1]];
+    read_snoop <= issue_snoop;
+    read_writeback <= issue_writeback;
+    read_beat <= issue_beat;
+    read_held <= issue_held;
   end
 
   assign out_gate_enable = read_returning | rst;

@@ -61,10 +61,15 @@ module rxe_reg_port (
     end
   end
 
-  // Keep the access fields out of reset. The clk side reads them while its synchronized request is high,
-  // and clearing them in a reg_clk reset could turn an access in flight into a write to another register.
+  // Clear the access fields to a read of ID in reset. The clk side may still see the request level of a
+  // transfer in flight, and a read of ID changes nothing.
   always_ff @(posedge reg_clk) begin
-    if (request_start) begin
+    if (reg_rst) begin
+      held_write <= 1'b0;
+      held_address <= '0;
+      held_wdata <= '0;
+    end
+    else if (request_start) begin
       held_write <= rg_we;
       held_address <= rg_addr[7:2];
       held_wdata <= rg_wdata;

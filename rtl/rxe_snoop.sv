@@ -48,7 +48,6 @@ module rxe_snoop
   input  logic [BANKS-1:0]                    merge_pending,
   input  logic [BANKS-1:0]                    merge_finishing,
   output logic [BANKS-1:0]                    older_snoop,
-  input  logic [BANKS-1:0]                    read_free,
   output logic [BANKS-1:0]                    read_valid,
   output logic [INDEX_BITS-1:0]               read_index,
   input  logic [BANKS-1:0]                    bank_snoop_valid,
@@ -120,8 +119,11 @@ module rxe_snoop
   logic [SLOTS-1:0]           read_select;
   logic [SLOT_BITS-1:0]       read_slot;
   logic                       read_any;
+  logic [BANKS-1:0]           older_snoop_next;
   logic [SLOTS-1:0]           hold_elsewhere;
-  logic [3:0]                 slots_used_next;
+  logic [3:0]                 slots_used;
+  logic                       open_if_kept;
+  logic                       open_if_released;
 
   // Data buffer
   logic                       buffer_busy;
@@ -253,7 +255,7 @@ module rxe_snoop
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       send_candidates[s] = slot_valid[s] & ((slot_state[s] == SLOT_READY) | ((slot_state[s] == SLOT_READ) & buffer_full));
-      read_candidates[s] = slot_valid[s] & (slot_state[s] == SLOT_DATA) & !slot_after[s] & read_free[slot_target[s][6:5]];
+      read_candidates[s] = slot_valid[s] & (slot_state[s] == SLOT_DATA) & !slot_after[s];
     end
   end
 
@@ -275,24 +277,43 @@ module rxe_snoop
   assign send_any = |send_candidates;
   assign read_any = (|read_candidates) & !buffer_busy;
 
-  // Start a data read in the bank of the oldest data response
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      read_valid[b] = read_any & (slot_target[read_slot][6:5] == 2'(b));
+  // Register the data read for the bank of the oldest data response
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= '0;
+    end
+    else begin
+      for (int b = 0; b < BANKS; b++) begin
+        read_valid[b] <= read_any & (slot_target[read_slot][6:5] == 2'(b));
+      end
     end
   end
 
-  assign read_index = slot_target[read_slot][INDEX_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (read_any) begin
+      read_index <= slot_target[read_slot][INDEX_BITS-1:0];
+    end
+  end
 
-  // Hold back merges that arrived after a data snoop of the same bank
+  // Hold back merges that arrived after a data snoop of the same bank. The flop is set from the next slot
+  // states and keeps a dispatched read counted until the bank has taken it.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      older_snoop[b] = 1'b0;
+      older_snoop_next[b] = push & (push_kind == SLOT_DATA) & !push_after & (match_stage_entry[6:5] == 2'(b));
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_valid[s] & (slot_state[s] == SLOT_DATA) & !slot_after[s] & (slot_target[s][6:5] == 2'(b))) begin
-          older_snoop[b] = 1'b1;
+        if (slot_valid[s] & (slot_state[s] == SLOT_DATA) & !(slot_after[s] & !merge_finishing[b]) & (slot_target[s][6:5] == 2'(b))) begin
+          older_snoop_next[b] = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older_snoop <= '0;
+    end
+    else begin
+      older_snoop <= older_snoop_next;
     end
   end
 
@@ -325,12 +346,16 @@ module rxe_snoop
     end
   end
 
+  // Count the slots before the response leaves, so sr_ready only picks one of two outcomes
   always_comb begin
-    slots_used_next = '0;
+    slots_used = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      slots_used_next = slots_used_next + 4'(slot_valid_next[s]);
+      slots_used = slots_used + 4'(slot_valid[s]);
     end
   end
+
+  assign open_if_kept = (5'(slots_used) + 5'(push) + 5'(input_valid) + 5'(input_open) + 5'd1) <= 5'(SLOTS);
+  assign open_if_released = (5'(slots_used) + 5'(push) + 5'(input_valid) + 5'(input_open)) <= 5'(SLOTS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -339,7 +364,7 @@ module rxe_snoop
     end
     else begin
       slot_valid <= slot_valid_next;
-      input_open <= (5'(slots_used_next) + 5'(input_valid) + 5'(input_open) + 5'd1) <= 5'(SLOTS);
+      input_open <= last_accepted ? open_if_released : open_if_kept;
     end
   end
 
@@ -369,9 +394,14 @@ module rxe_snoop
         if (load_beat1 & (buffer_slot == SLOT_BITS'(s))) begin
           slot_state[s] <= SLOT_SENT;
         end
+        // A hold on an entry that is allocated to another line is stale, and would keep other snoops from
+        // releasing the new line's hold
         if (allocate_matches[s]) begin
           slot_hold[s] <= 1'b1;
           slot_entry[s] <= allocate_entry;
+        end
+        else if (allocate_valid & (slot_entry[s] == allocate_entry)) begin
+          slot_hold[s] <= 1'b0;
         end
         if (merge_finishing[slot_target[s][6:5]]) begin
           slot_after[s] <= 1'b0;
@@ -465,17 +495,17 @@ module rxe_snoop
       sr_valid <= load_beat1 | load_slot | load_bypass;
       sr_data_en <= load_data;
       sr_last <= !load_data | load_beat1;
-      sr_mask <= load_beat1 ? buffer_mask[1] : (load_data ? buffer_mask[0] : '0);
+      sr_mask <= beat1_pending ? buffer_mask[1] : ((send_any & (slot_state[send_slot] == SLOT_READ)) ? buffer_mask[0] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      if (load_beat1) begin
+      if (beat1_pending) begin
         sr_id <= slot_id[buffer_slot];
         output_slot <= buffer_slot;
       end
-      else if (load_slot) begin
+      else if (send_any) begin
         sr_id <= slot_id[send_slot];
         output_slot <= send_slot;
       end
@@ -495,8 +525,9 @@ module rxe_snoop
     .gated_clk (output_data_clk)
   );
 
+  // Select the beat by the pending flag, so sr_ready drives only the gate enable
   always_ff @(posedge output_data_clk) begin
-    sr_data <= load_beat1 ? buffer_data[1] : buffer_data[0];
+    sr_data <= beat1_pending ? buffer_data[1] : buffer_data[0];
   end
 
 endmodule

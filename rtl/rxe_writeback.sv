@@ -64,6 +64,7 @@ module rxe_writeback
   logic [2:0]             copy_state [BANKS];
   logic [INDEX_BITS-1:0]  copy_index [BANKS];
   logic [BANKS-1:0]       copy_started;
+  logic [BANKS-1:0]       copy_complete;
   logic [BANKS-1:0]       copy_stale;
   logic [BEAT_BITS-1:0]   copy_data [BANKS][2];
   logic [MASK_BITS-1:0]   copy_mask [BANKS][2];
@@ -142,7 +143,10 @@ module rxe_writeback
 
     // A merge into the entry after its read began makes the copy stale
     assign copy_merged_now[b] = bank_merge_active[b] & (bank_merge_index[b] == copy_index[b]) & copy_started[b];
-    assign commit_request[b] = (copy_state[b] == COPY_READY) & !copy_stale[b] & !copy_merged_now[b];
+
+    // Ask for the commit while the last beat is in the bank's output register, one cycle before it is copied
+    assign copy_complete[b] = (copy_state[b] == COPY_READY) | ((copy_state[b] == COPY_READING) & bank_out_valid[b] & bank_out_beat[b]);
+    assign commit_request[b] = copy_complete[b] & !copy_stale[b] & !copy_merged_now[b];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -155,17 +159,15 @@ module rxe_writeback
               copy_state[b] <= COPY_READING;
             end
           end
-          COPY_READING: begin
-            if (bank_out_valid[b] & bank_out_beat[b]) begin
-              copy_state[b] <= COPY_READY;
-            end
-          end
-          COPY_READY: begin
-            if (copy_stale[b] | copy_merged_now[b]) begin
+          COPY_READING, COPY_READY: begin
+            if (copy_complete[b] & (copy_stale[b] | copy_merged_now[b])) begin
               copy_state[b] <= COPY_IDLE;
             end
             else if (commit_grant[b]) begin
               copy_state[b] <= COPY_COMMITTING;
+            end
+            else if (copy_complete[b]) begin
+              copy_state[b] <= COPY_READY;
             end
           end
           COPY_COMMITTING: begin
@@ -338,9 +340,10 @@ module rxe_writeback
     .gated_clk (second_clk)
   );
 
+  // Select the beat by the pending flag, so wb_ready drives only the gate enable
   always_ff @(posedge output_clk) begin
-    wb_data <= load_second ? second_data : first_data;
-    wb_mask <= load_second ? second_mask : first_mask;
+    wb_data <= second_pending ? second_data : first_data;
+    wb_mask <= second_pending ? second_mask : first_mask;
   end
 
   always_ff @(posedge second_clk) begin
