@@ -201,6 +201,12 @@ module rxe_tb;
   longint sr_ready_from = -1;
   bit  check_s1 = 1'b1;
   int  pot_entries = 32;
+  bit  probing = 1'b0;
+  bit  outputs_quiet = 1'b0;
+  int  wb_budget = -1;
+  bit  resnoop_low = 1'b0;
+  int  order_base[line_t];
+  int  order_worst = 0;
 
   // Device-cache stall of one line's writeback after its first beat
   bit     wb_stall_armed = 1'b0;
@@ -249,6 +255,9 @@ module rxe_tb;
   live_t           live[int];
   int              live_by_line[line_t];
   bit              holds[line_t];
+  bit              grant_lines[line_t];
+  int              granted_id[line_t];
+  line_t           line_of_id[int];
   directed_grant_t dgrant_q[$];
   int              requests_dropped = 0;
   int              requests_cancelled = 0;
@@ -303,6 +312,14 @@ module rxe_tb;
   bit [31:0]   wb_mask0 = '0;
   int          wb_pinned_count = 0;
   int          wb_granted_count = 0;
+
+  // Writeback order within a bank, which the specification leaves free: count how many lines of its bank pass a
+  // granted line with no store to come, for the report
+  longint  last_store_cycle[line_t];
+  longint  ready_since[line_t];
+  int      bank_of_line[line_t];
+  int      passes[line_t];
+  int      max_passes = 0;
 
   // Device cache
   typedef struct {
@@ -574,6 +591,10 @@ module rxe_tb;
     live.delete();
     live_by_line.delete();
     holds.delete();
+    ready_since.delete();
+    bank_of_line.delete();
+    passes.delete();
+    order_base.delete();
     dgrant_q.delete();
     dsnoop_q.delete();
     for (int i = 0; i < 256; i++)
@@ -701,6 +722,11 @@ module rxe_tb;
         fail($sformatf("wb_valid for line %h, which has no pending store", wb_addr));
     end
 
+    // Check that nothing leaves while only refused grants arrive
+    if (outputs_quiet && (rq_valid || sr_valid || wb_valid || oq_valid))
+      fail($sformatf("an output moves while only refused grants arrive (rq %b sr %b wb %b oq %b)", rq_valid, sr_valid,
+                     wb_valid, oq_valid));
+
     // Check that requests and queries name lines with pending stores
     if (rq_valid && rst_low < 3 && pending_of(rq_addr) == 0)
       fail($sformatf("rq_valid for line %h, which has no pending store", rq_addr));
@@ -786,22 +812,31 @@ module rxe_tb;
 
   // Apply transfers
 
+  // Error bit that a grant to an entry that is not pending sets
+  function automatic bit [2:0] error_of_id(int id);
+    return (id % 32 >= pot_entries) ? 3'b001 : 3'b010;
+  endfunction
+
   function automatic void on_grant();
     line_t line;
     ev_total[EV_GRANT]++;
     if (live.exists(int'(gt_id))) begin
       line = live[int'(gt_id)].line;
       holds[line] = 1'b1;
+      granted_id[line] = int'(gt_id);
+      bank_of_line[line] = int'(gt_id[6:5]);
+      passes[line] = 0;
+      ready_since[line] = cycle;
+      if (last_store_cycle.exists(line) && last_store_cycle[line] > cycle)
+        ready_since[line] = last_store_cycle[line];
       live_by_line.delete(line);
       live.delete(int'(gt_id));
       note($sformatf("gt id %h line %h", gt_id, line));
       last_grant_cycle = cycle;
     end
     else begin
-      if (int'(gt_id[4:0]) >= pot_entries)
-        exp_error[0] = 1'b1;
-      else
-        exp_error[1] = 1'b1;
+      if (!probing)
+        exp_error = exp_error | error_of_id(int'(gt_id));
       note($sformatf("gt id %h, which names no live request", gt_id));
     end
   endfunction
@@ -831,6 +866,9 @@ module rxe_tb;
     data = {st_data, st_first_data};
     mask = {st_mask, st_first_mask};
     model.add(line, data, mask, cycle);
+    last_store_cycle[line] = cycle;
+    if (ready_since.exists(line))
+      ready_since[line] = cycle;
     ev_total[EV_STORE]++;
     if (meas_store)
       meas_count++;
@@ -896,7 +934,9 @@ module rxe_tb;
   function automatic void on_request();
     line_t line;
     int    id;
+    int    n;
     live_t r;
+    directed_snoop_t again;
     line = rq_addr;
     id = int'(rq_id);
     ev_total[EV_REQUEST]++;
@@ -908,6 +948,17 @@ module rxe_tb;
     end
     if (int'(rq_id[4:0]) >= pot_entries)
       fail($sformatf("rq_id %h has an index at or above POT_ENTRIES", rq_id));
+
+    // Hold the first request of each waiting entry to one round over the entries
+    if (order_base.exists(line)) begin
+      n = int'(ev_total[EV_REQUEST]) - 1 - order_base[line];
+      if (n > order_worst)
+        order_worst = n;
+      order_base.delete(line);
+      if (n > 4 * pot_entries + 4)
+        fail($sformatf("the first request of entry %h (line %h) follows %0d requests of other entries, more than one round over %0d entries",
+                       rq_id, line, n, 4 * pot_entries));
+    end
 
     // Drop a request that meets an outstanding snoop of its line
     if (snoop_by_line.exists(line)) begin
@@ -934,6 +985,36 @@ module rxe_tb;
     live_by_line[line] = id;
     requests_live++;
     note($sformatf("rq id %h line %h", id, line));
+
+    // Snoop the lowest entries again at once, so that they keep asking
+    if (resnoop_low && id % 32 < 4) begin
+      again.line = line;
+      again.not_before = cycle + 2;
+      dsnoop_q.push_back(again);
+    end
+  endfunction
+
+  function automatic void forget_ready(line_t line);
+    ready_since.delete(line);
+    bank_of_line.delete(line);
+    passes.delete(line);
+  endfunction
+
+  // Count a granted writeback against every line of its bank that was ready, with no store to come, well before it
+  function automatic void count_passes(line_t line);
+    int bank;
+    if (bank_of_line.exists(line)) begin
+      bank = bank_of_line[line];
+      foreach (bank_of_line[other]) begin
+        if (other != line && bank_of_line[other] == bank && holds.exists(other) &&
+            ready_since[other] + 8 < wb_cur_offer) begin
+          passes[other]++;
+          if (passes[other] > max_passes)
+            max_passes = passes[other];
+        end
+      end
+    end
+    forget_ready(line);
   endfunction
 
   function automatic void on_writeback_beat();
@@ -942,6 +1023,8 @@ module rxe_tb;
     bit [63:0]  mask;
     string      why;
     int         n;
+    if (wb_budget > 0)
+      wb_budget--;
     if (!wb_in_progress) begin
       wb_in_progress = 1'b1;
       wb_cur_addr = wb_addr;
@@ -979,6 +1062,7 @@ module rxe_tb;
       if (n < 0)
         fail($sformatf("granted write of line %h: %s", line, why));
       holds.delete(line);
+      count_passes(line);
       dc_owned[line] = 1'b1;
       if (snoop_by_line.exists(line))
         snoops[snoop_by_line[line]].wb_done = cycle;
@@ -1017,6 +1101,7 @@ module rxe_tb;
       if (n < 0)
         fail($sformatf("data response for line %h: %s", s.line, why));
       holds.delete(s.line);
+      forget_ready(s.line);
       snoops_data++;
       if (s.klass == SNOOP_HELD)
         resolve_held(s.serial, 1'b1);
@@ -1145,10 +1230,9 @@ module rxe_tb;
       gt_id <= 7'(id);
       return;
     end
-    if (!grants_on)
-      return;
     foreach (live[i])
-      if (!live[i].presented && live[i].due <= cycle + 1 && grant_allowed(i))
+      if (!live[i].presented && live[i].due <= cycle + 1 && grant_allowed(i) &&
+          (grants_on || grant_lines.exists(live[i].line)))
         due_ids.push_back(i);
     if (due_ids.size() == 0)
       return;
@@ -1226,6 +1310,8 @@ module rxe_tb;
       wb_stall_left--;
       wb_ready <= 1'b0;
     end
+    else if (wb_budget >= 0)
+      wb_ready <= (wb_budget > 0);
     else
       wb_ready <= draw(wb_ready_pct);
     oq_ready <= draw(oq_ready_pct);
@@ -1643,6 +1729,8 @@ module rxe_tb;
     grant_max = 8;
     answer_min = 1;
     answer_max = 3;
+    wb_budget = -1;
+    grant_lines.delete();
   endtask
 
   function automatic bit engine_idle();
@@ -1769,6 +1857,352 @@ module rxe_tb;
     wait_cycles(gen.range(2, 10));
     rst_n = 1'b1;
     wait_cycles(8);
+  endtask
+
+  // Entry sweeps
+
+  // Allocate every entry to a fresh line and wait until each entry's request is live
+  task automatic fill_entries(input string what);
+    longint start;
+    set_quiet();
+    grants_on = 1'b0;
+    line_of_id.delete();
+    for (int i = 0; i < 4 * pot_entries; i++)
+      queue_store(home_line(), MASK_MIX);
+    start = cycle;
+    while (live.size() < 4 * pot_entries || store_q.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: %0d of %0d entries have a live request", what, live.size(), 4 * pot_entries));
+        return;
+      end
+    end
+    foreach (live[id])
+      line_of_id[id] = live[id].line;
+    progress($sformatf("%s: every entry holds a line and has one live request", what));
+  endtask
+
+  // Wait until the given lines and every pinned store have reached their owners
+  task automatic wait_delivered(input line_t lines[$], input string what);
+    longint start;
+    bit     busy;
+    start = cycle;
+    busy = 1'b1;
+    while (busy) begin
+      @(negedge clk);
+      busy = pins_total() > 0 || store_q.size() > 0;
+      foreach (lines[i])
+        if (model.count(lines[i]) > 0 || holds.exists(lines[i]) || snoop_by_line.exists(lines[i]))
+          busy = 1'b1;
+      if (busy && cycle - start > 3000) begin
+        fail($sformatf("%s: lines not delivered after 3000 cycles:%s", what, model.describe(6)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_pinned_in_writeback(input string what);
+    longint start;
+    start = cycle;
+    while (!(wb_valid && wb_pinned) || store_q.size() > 0 || query_q.size() > 0 || oa_valid) begin
+      @(negedge clk);
+      if (cycle - start > 500) begin
+        fail($sformatf("%s: no pinned line waits on wb_", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_all_held(input line_t lines[$], input string what);
+    longint start;
+    bit     waiting;
+    start = cycle;
+    waiting = 1'b1;
+    while (waiting) begin
+      @(negedge clk);
+      waiting = 1'b0;
+      foreach (lines[i])
+        if (!holds.exists(lines[i]))
+          waiting = 1'b1;
+      if (waiting && cycle - start > 500) begin
+        fail($sformatf("%s: a grant did not take effect", what));
+        return;
+      end
+    end
+  endtask
+
+  // Pick a line that the device cache owns now; random traffic may have made it give some up
+  function automatic line_t owned_line();
+    line_t line;
+    for (int i = 0; i < 200; i++) begin
+      line = owned_pool[gen.range(0, owned_pool.size() - 1)];
+      if (dc_owned.exists(line))
+        return line;
+    end
+    foreach (owned_pool[i])
+      if (dc_owned.exists(owned_pool[i]))
+        return owned_pool[i];
+    fail("the device cache owns no line of the pool");
+    return owned_pool[0];
+  endfunction
+
+  // Clear the error bits that the bench expects, after reading them
+  task automatic check_and_clear_error(input string what);
+    check_error(what);
+    if (exp_error != 0)
+      reg_write(REG_ERROR, {29'h0, exp_error});
+  endtask
+
+  // Requests are picked round robin: with every entry waiting to send one, and the lowest entries of each bank
+  // asking again as fast as snoops let them, no entry waits for more than one request of every other entry
+  task automatic request_order();
+    line_t  lines[$];
+    longint start;
+    set_quiet();
+    grants_on = 1'b0;
+    rq_ready_pct = 0;
+    for (int i = 0; i < 4 * pot_entries; i++) begin
+      lines.push_back(home_line());
+      queue_store(lines[i], MASK_MIX);
+    end
+    wait_store_q_empty();
+    while (query_q.size() > 0 || oa_valid)
+      @(negedge clk);
+    wait_cycles(20);
+    foreach (lines[i])
+      order_base[lines[i]] = int'(ev_total[EV_REQUEST]);
+    order_worst = 0;
+    resnoop_low = 1'b1;
+    rq_ready_pct = 25;
+    wait_cycles(800);
+    resnoop_low = 1'b0;
+    rq_ready_pct = 100;
+    wait_snoops_done();
+    start = cycle;
+    while (live.size() < 4 * pot_entries && cycle - start < 2000)
+      @(negedge clk);
+    if (order_base.size() > 0)
+      fail($sformatf("%0d entries never sent their first request", order_base.size()));
+    progress($sformatf("request order: a first request followed at most %0d requests of other entries", order_worst));
+    grants_on = 1'b1;
+    drain("request order");
+  endtask
+
+  // Snoop the line of every entry while it waits for its grant; the home drops the live request, and the same
+  // entry asks again once the response has left. The first half of the entries are snooped one at a time, so that
+  // each request is the only one in flight, and the rest all at once.
+  task automatic snoop_every_pending_entry();
+    line_t  order[$];
+    line_t  line;
+    int     j;
+    longint start;
+    fill_entries("snoops of pending entries");
+    foreach (line_of_id[id])
+      order.push_back(line_of_id[id]);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      j = gen.range(0, i);
+      line = order[i];
+      order[i] = order[j];
+      order[j] = line;
+    end
+    foreach (order[i]) begin
+      if (i < order.size() / 2) begin
+        rq_ready_pct = (i % 3 == 0) ? 100 : 50;
+        snoop_now(order[i], 0);
+        start = cycle;
+        while (live_by_line.exists(order[i]) && cycle - start < 200)
+          @(negedge clk);
+        while (!(live_by_line.exists(order[i]) && !rq_valid) && cycle - start < 400)
+          @(negedge clk);
+        wait_cycles(gen.range(3, 6));
+      end
+      else begin
+        rq_ready_pct = 100;
+        sr_ready_pct = 70;
+        snoop_now(order[i], gen.range(0, 2));
+      end
+    end
+    wait_snoops_done();
+    sr_ready_pct = 100;
+    start = cycle;
+    while (live.size() < 4 * pot_entries && cycle - start < 1000)
+      @(negedge clk);
+    foreach (line_of_id[id])
+      if (!live.exists(id) || live[id].line != line_of_id[id])
+        fail($sformatf("entry %h did not ask again for line %h after its snoop", id, line_of_id[id]));
+    progress($sformatf("every one of %0d pending entries asked again after its snoop", 4 * pot_entries));
+    grants_on = 1'b1;
+    drain("snoops of pending entries");
+  endtask
+
+  // Hold wb_ and queue pinned lines until one of them stays in the store queue, so that stores queued behind it
+  // link but do not merge
+  task automatic block_head(output line_t blockers[$]);
+    bit [31:0] value;
+    wb_budget = 0;
+    blockers.delete();
+    value = 0;
+    for (int i = 0; i < 8 && value[6:0] == 0; i++) begin
+      blockers.push_back(owned_line());
+      queue_store(blockers[i], MASK_FULL);
+      wait_store_q_empty();
+      wait_cycles(12);
+      if (i >= 1)
+        reg_read(REG_STATUS, value);
+    end
+    if (value[6:0] == 0)
+      fail("eight pinned lines behind a stalled wb_ leave no line in the store queue");
+  endtask
+
+  // Link a store to the entries of one index in every bank behind a blocked head, grant them, then snoop them: each
+  // answers with the stores merged so far, and asks again for the linked one
+  task automatic snoop_every_granted_entry();
+    line_t lines[$];
+    line_t blockers[$];
+    fill_entries("snoops of granted entries");
+    for (int k = 0; k < pot_entries; k++) begin
+      lines.delete();
+      for (int b = 0; b < 4; b++)
+        lines.push_back(line_of_id[b * 32 + k]);
+      block_head(blockers);
+      foreach (lines[i])
+        queue_store(lines[i], MASK_MIX);
+      wait_store_q_empty();
+      wait_cycles(8);
+      for (int b = 0; b < 4; b++)
+        grant_now(b * 32 + k, b);
+      wait_all_held(lines, "granted entries");
+
+      // A second grant of a granted entry sets ERROR[1] and changes nothing
+      if (gen.chance(50))
+        grant_now(gen.range(0, 3) * 32 + k, 0);
+      wait_cycles(gen.range(0, 6));
+      foreach (lines[i])
+        snoop_now(lines[i], gen.range(0, 2));
+      wait_snoops_done();
+      foreach (lines[i])
+        grant_lines[lines[i]] = 1'b1;
+      wb_budget = -1;
+      foreach (blockers[i])
+        lines.push_back(blockers[i]);
+      wait_delivered(lines, $sformatf("granted entries of index %0d", k));
+      check_and_clear_error($sformatf("granted entries of index %0d", k));
+    end
+    progress($sformatf("every entry snooped while granted with a store linked, %0d data responses so far", snoops_data));
+    grants_on = 1'b1;
+    drain("snoops of granted entries");
+  endtask
+
+  // S2 for every entry: store to the entries of one index in every bank and grant each a set number of cycles after
+  // its store is queued, so that the link lands around the writeback read. The offset moves from one fill to the
+  // next, and the last two fills hold wb_ with a pinned line until the stores are in.
+  task automatic store_to_every_staged_entry();
+    line_t  lines[$];
+    line_t  blockers[$];
+    int     delta;
+    for (int f = 0; f < 8; f++) begin
+      fill_entries($sformatf("stores to staged entries, fill %0d", f));
+      for (int k = 0; k < pot_entries; k++) begin
+        lines.delete();
+        for (int b = 0; b < 4; b++)
+          lines.push_back(line_of_id[b * 32 + k]);
+        blockers.delete();
+        if (f >= 6) begin
+          wb_budget = 0;
+          blockers.push_back(owned_line());
+          queue_store(blockers[0], MASK_FULL);
+          wait_pinned_in_writeback("staged entries");
+          delta = gen.range(-1, 6);
+        end
+        else
+          delta = (f + k) % 6 - 1;
+        foreach (lines[i])
+          queue_store(lines[i], MASK_MIX);
+        for (int b = 0; b < 4; b++)
+          grant_now(b * 32 + k, 3 + 2 * b + delta);
+        wait_store_q_empty();
+        wait_cycles(gen.range(8, 16));
+        wb_budget = -1;
+        foreach (blockers[i])
+          lines.push_back(blockers[i]);
+        wait_delivered(lines, $sformatf("staged entries of index %0d", k));
+      end
+      grants_on = 1'b1;
+      drain("stores to staged entries");
+    end
+    progress("every entry stored to around its writeback read, at six offsets");
+  endtask
+
+  // Let granted lines out of wb_ one at a time; while each waits, grant its entry again, and snoop it every other
+  // time
+  task automatic act_on_every_writeback();
+    line_t  line;
+    int     in_use;
+    longint start;
+    bit [31:0] value;
+    fill_entries("entries writing back");
+    wb_budget = 0;
+    in_use = 4 * pot_entries;
+    for (int k = 0; k < pot_entries; k++) begin
+      for (int b = 0; b < 4; b++)
+        grant_now(b * 32 + k, 0);
+      for (int j = 0; j < 4; j++) begin
+        start = cycle;
+        while (!(wb_valid && !wb_pinned && !wb_in_progress)) begin
+          @(negedge clk);
+          if (cycle - start > 500) begin
+            fail($sformatf("writeback %0d of index %0d never offered", j, k));
+            return;
+          end
+        end
+        line = wb_addr;
+        grant_now(granted_id[line], gen.range(0, 2));
+        if ((j + k) % 2 == 0)
+          snoop_now(line, gen.range(0, 2));
+        wait_cycles(gen.range(3, 8));
+        wb_budget = 2;
+        while (wb_budget > 0 || wb_in_progress)
+          @(negedge clk);
+      end
+      wait_snoops_done();
+      check_and_clear_error($sformatf("entries of index %0d writing back", k));
+      in_use -= 4;
+      reg_read(REG_STATUS, value);
+      if (value != {16'h0, 8'(in_use), 8'h0})
+        fail($sformatf("STATUS %h after the writebacks of index %0d, expected %0d entries in use", value, k, in_use));
+    end
+    progress("every entry granted again, and half of them snooped, while writing back");
+    grants_on = 1'b1;
+    drain("entries writing back");
+  endtask
+
+  // Find POT_ENTRIES from the error bit that a grant to a free entry sets: ERROR[0] when its index is out of range
+  task automatic find_entries();
+    bit [31:0] value;
+    int        low;
+    int        high;
+    int        index;
+    low = 24;
+    high = 32;
+    probing = 1'b1;
+    while (low < high) begin
+      index = (low + high) / 2;
+      grant_now(gen.range(0, 3) * 32 + index, 0);
+      wait_cycles(4);
+      reg_read(REG_ERROR, value);
+      if (value == 32'h1)
+        high = index;
+      else if (value == 32'h2)
+        low = index + 1;
+      else
+        fail($sformatf("ERROR reads %h after one grant to a free entry of index %0d", value, index));
+      reg_write(REG_ERROR, 32'h3);
+    end
+    probing = 1'b0;
+    exp_error = 3'b000;
+    pot_entries = low;
+    check_error("after the probe of POT_ENTRIES");
+    progress($sformatf("grants to free entries give POT_ENTRIES = %0d", pot_entries));
   endtask
 
   // Tests
@@ -2059,6 +2493,9 @@ module rxe_tb;
       drain("snoop around a commit");
     end
 
+    // Every entry snooped while pending
+    snoop_every_pending_entry();
+
     // Snoop stored lines under random readys
     set_random_traffic();
     snoop_pct = 50;
@@ -2070,6 +2507,9 @@ module rxe_tb;
     start_background_reads();
     wait_cycles(1500);
     stop_background_reads();
+
+    // Request order, with the lowest entries asking again and again
+    request_order();
     quiet_checks("snoop_race");
   endtask
 
@@ -2139,6 +2579,9 @@ module rxe_tb;
       end
     end
     progress("snoops after grants done");
+
+    // Every entry snooped while granted, with a store linked to it
+    snoop_every_granted_entry();
 
     // Snoop granted lines at random
     set_random_traffic();
@@ -2251,6 +2694,24 @@ module rxe_tb;
     end
     progress("stores to staged lines done");
 
+    // Every entry stored to while staged, then snooped or granted again while writing back
+    store_to_every_staged_entry();
+    act_on_every_writeback();
+
+    // Keep every writeback source busy under a slow device cache
+    set_quiet();
+    auto_stores = 1'b1;
+    auto_owned_pct = 15;
+    auto_reuse_pct = 0;
+    auto_mask = MASK_MIX;
+    grant_min = 1;
+    grant_max = 16;
+    wb_ready_pct = 35;
+    wait_cycles(3000);
+    auto_stores = 1'b0;
+    drain("busy writeback sources");
+    progress($sformatf("busy writeback sources: a ready line was passed by at most %0d lines of its bank", max_passes));
+
     // Slow the device cache
     set_random_traffic();
     wb_ready_pct = 40;
@@ -2262,9 +2723,11 @@ module rxe_tb;
 
   task automatic test_reset_main();
     line_t line;
+    line_t lines[$];
+    line_t blockers[$];
     int    id;
     int    full;
-    bit    any_valid;
+    int    bad_id;
 
     // Resets in mid-traffic, with accesses waiting for the first cycle after each
     for (int i = 0; i < 3; i++) begin
@@ -2333,6 +2796,66 @@ module rxe_tb;
     quiet_checks("after a reset with every ready low");
     progress("reset with every ready low done");
 
+    // Resets with data responses waiting behind sr_ready low, from granted lines whose stores wait behind a blocked head
+    for (int i = 0; i < 4; i++) begin
+      set_quiet();
+      block_head(blockers);
+      lines.delete();
+      for (int j = 0; j < 6; j++) begin
+        lines.push_back(home_line());
+        queue_store(lines[j], MASK_MIX);
+      end
+      wait_all_held(lines, "lines granted before a reset");
+      sr_ready_pct = 0;
+      for (int j = 0; j < 5; j++)
+        snoop_now(lines[j], j);
+      for (int j = 0; j < 200 && !(sr_valid && sr_data_en); j++)
+        @(negedge clk);
+      if (!(sr_valid && sr_data_en))
+        fail("no data response waits before the reset");
+      wait_cycles(gen.range(0, 20));
+      reset_main_domain(8 + i);
+      set_quiet();
+      wait_cycles(10);
+      for (int j = 0; j < 3; j++) begin
+        grants_on = 1'b0;
+        line = home_line();
+        queue_store(line, MASK_SPARSE);
+        wait_live(line, id);
+        grant_now(id, 0);
+        snoop_now(line, gen.range(0, 4));
+        wait_snoops_done();
+        drain("data response after a reset");
+      end
+      quiet_checks("after a reset with data responses waiting");
+    end
+    progress("resets with data responses waiting done");
+
+    // Minimum resets with the register port idle, then transfers that start around the end of a reset
+    set_quiet();
+    for (int i = 0; i < 24; i++) begin
+      wait_cycles(gen.range(0, 9));
+      main_reset(8);
+      wait_cycles(gen.range(20, 40));
+    end
+    for (int d = 0; d < 24; d++) begin
+      fork
+        main_reset(8);
+        begin
+          wait_cycles(d);
+          if (d % 3 == 0)
+            expect_reg(REG_ID, ID_VALUE, "ID read around the end of a reset");
+          else if (d % 3 == 1)
+            reg_write(REG_SNOOPS, 32'h0);
+          else
+            check_counter(EV_GRANT, "counter read around the end of a reset");
+        end
+      join
+      wait_cycles(gen.range(4, 20));
+    end
+    quiet_checks("transfers around the end of a reset");
+    progress("resets with the register port idle and around transfers done");
+
     // S6: a grant accepted just before the reset must not reach the entry allocated after it
     for (int off = 0; off < 4; off++) begin
       set_quiet();
@@ -2374,7 +2897,8 @@ module rxe_tb;
     check_error("before the sweep");
     for (int d = 0; d <= full; d++) begin
       if (d % 2 == 0) begin
-        grant_now(gen.range(0, 127), 0);
+        bad_id = gen.range(0, 127);
+        grant_now(bad_id, 0);
         wait_cycles(4);
       end
       start_sweep_access(1'b0, REG_ERROR, 32'h0);
@@ -2388,8 +2912,9 @@ module rxe_tb;
         fail("register read abandoned by a main reset");
 
       // An error set before the reset may be read before it; with none, the read shows the last reset's clear
-      if (d % 2 == 0 && sweep_result != 32'h2 && sweep_result != 32'h0)
-        fail($sformatf("ERROR read across a reset %0d cycles into the transfer gives %h", d, sweep_result));
+      if (d % 2 == 0 && sweep_result != 32'(error_of_id(bad_id)) && sweep_result != 32'h0)
+        fail($sformatf("ERROR read across a reset %0d cycles into the transfer gives %h after a grant to id %h", d,
+                       sweep_result, bad_id));
       if (d % 2 == 1 && sweep_result != 32'h0)
         fail($sformatf("ERROR reads %h after a reset %0d cycles into the transfer", sweep_result, d));
     end
@@ -2469,6 +2994,7 @@ module rxe_tb;
 
   task automatic test_reset_both();
     int full;
+    int bad_id;
 
     // Both resets together at their minimum lengths from random states
     for (int i = 0; i < 3; i++) begin
@@ -2510,7 +3036,8 @@ module rxe_tb;
     full = int'(cycle - reg_req_cycle);
     for (int d = 0; d <= full; d += 2) begin
       if (d % 4 == 0) begin
-        grant_now(gen.range(0, 127), 0);
+        bad_id = gen.range(0, 127);
+        grant_now(bad_id, 0);
         wait_cycles(4);
       end
       start_sweep_access(1'b0, REG_ERROR, 32'h0);
@@ -2521,8 +3048,8 @@ module rxe_tb;
         reset_main_domain(8);
       join
       wait_sweep_access();
-      if (sweep_done && sweep_result != 32'h2 && sweep_result != 32'h0)
-        fail($sformatf("ERROR read across both resets gives %h", sweep_result));
+      if (sweep_done && sweep_result != 32'(error_of_id(bad_id)) && sweep_result != 32'h0)
+        fail($sformatf("ERROR read across both resets gives %h after a grant to id %h", sweep_result, bad_id));
       if (sweep_done && d % 4 == 2 && sweep_result != 32'h0)
         fail($sformatf("ERROR reads %h after both resets", sweep_result));
     end
@@ -2700,7 +3227,7 @@ module rxe_tb;
     reg_write(REG_ERROR, 32'h2);
     check_error("clear of ERROR[1] alone");
 
-    // R9: fill every entry, read the entry count and derive POT_ENTRIES from it
+    // Fill every entry and the store queue, and compare the entry count with the grant probe
     set_quiet();
     grants_on = 1'b0;
     rq_ready_pct = 0;
@@ -2711,14 +3238,14 @@ module rxe_tb;
       @(negedge clk);
       n = st_ready ? 0 : n + 1;
     end
-    if (store_q.size() != 4)
-      fail($sformatf("the engine took %0d store lines with every entry in use, expected %0d", 196 - store_q.size(),
-                     4 * pot_entries + 64));
     reg_read(REG_STATUS, value);
     entries = int'(value[15:8]);
-    if (entries % 4 != 0 || entries < 96 || entries > 128)
-      fail($sformatf("STATUS %h with every entry in use", value));
-    pot_entries = entries / 4;
+    if (entries != 4 * pot_entries)
+      fail($sformatf("STATUS %h with every entry in use, while grants out of range give POT_ENTRIES = %0d", value,
+                     pot_entries));
+    if (196 - store_q.size() != entries + 64)
+      fail($sformatf("the engine took %0d store lines with %0d entries, expected %0d", 196 - store_q.size(), entries,
+                     entries + 64));
     if (value != {15'h0, 1'b1, 8'(entries), 8'd64})
       fail($sformatf("STATUS %h with every entry in use, the store queue full and requests waiting", value));
     rq_ready_pct = 100;
@@ -2726,18 +3253,47 @@ module rxe_tb;
       @(negedge clk);
     wait_cycles(10);
     expect_reg(REG_STATUS, {16'h0, 8'(entries), 8'd64}, "every entry in use, requests sent");
-    progress($sformatf("every entry in use: STATUS %h, so POT_ENTRIES is %0d", value, pot_entries));
+    progress($sformatf("every entry in use: STATUS %h", value));
+
+    // R9: every index out of range in every bank, while every entry waits for its grant
     if (pot_entries < 32) begin
-      grant_now(pot_entries, 0);
-      grant_now(32 + 31, 1);
-      wait_cycles(4);
-      check_error("grant index at or above POT_ENTRIES");
+      outputs_quiet = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        for (int i = pot_entries; i < 32; i++) begin
+          grant_now(b * 32 + i, 0);
+          wait_cycles(3);
+          check_error($sformatf("grant to index %0d of bank %0d", i, b));
+          reg_write(REG_ERROR, 32'h1);
+        end
+      end
+      for (int b = 0; b < 4; b++)
+        for (int i = pot_entries; i < 32; i++)
+          grant_now(b * 32 + i, 0);
+      wait_cycles(4 * (32 - pot_entries) + 20);
+      check_error("grants out of range back to back");
+      expect_reg(REG_STATUS, {16'h0, 8'(entries), 8'd64}, "after grants out of range");
+      check_counters("after grants out of range");
       reg_write(REG_ERROR, 32'h1);
+      outputs_quiet = 1'b0;
+      progress($sformatf("grants to indices %0d to 31 in every bank set ERROR[0] alone and change nothing",
+                         pot_entries));
     end
     else
       progress("POT_ENTRIES is 32, so no grant index lies out of range and ERROR[0] cannot be set");
     grants_on = 1'b1;
     drain("every entry in use");
+
+    // ERROR[1] and ERROR[0] from every id while every entry is free
+    outputs_quiet = 1'b1;
+    for (int i = 0; i < 128; i++) begin
+      grant_now(i, 0);
+      wait_cycles(3);
+      check_error($sformatf("grant to free entry %h", i));
+      reg_write(REG_ERROR, 32'h3);
+    end
+    expect_reg(REG_STATUS, 32'h0, "after grants to every free entry");
+    outputs_quiet = 1'b0;
+    progress("grants to every free entry done");
 
     // Clear ERROR by reset
     grant_now(gen.range(0, 127), 0);
@@ -2994,6 +3550,7 @@ module rxe_tb;
     $display("%s: seed %0d, clk period %0.3f ns, reg_clk period %0.1f ns", test_name, seed, period_ns,
              reg_period_ns);
     power_up();
+    find_entries();
     case (test_name)
       "workload":        test_workload();
       "snoop_race":      test_snoop_race();
