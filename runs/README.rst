@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size ``rxe``. Setup figures are at the slow corner with 5% OCV and 35 ps
+uncertainty. Before the clock tree the clock is ideal and the wires are estimated from placement (``place``) or
+from the global route (``groute``). The records below the table give the cause and fix of each run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - core (um)
+   * - ``place-1``
+     - first trial netlist, 32 entries
+     - detailed placement, global route estimate
+     - -167.6 place, -513.0 groute
+     - -18,315 place, -1,118,134 groute
+     - not run
+     - 0
+     - not run
+     - 84,233 after synthesis
+     - 240.3 x 192.2
+   * - ``place-2``
+     - 24 entries, bank inputs partly registered
+     - detailed placement
+     - +1.0 place
+     - 0
+     - -15.1 (ideal clock)
+     - not measured (global route still iterating after 50 minutes)
+     - not run
+     - 89,942 after synthesis
+     - 243.0 x 194.4
+   * - ``place-3``
+     - every bank macro input registered
+     - see its record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+Records
+-------
+
+.. toctree::
+
+   place-1
+   place-2
