@@ -37,13 +37,13 @@ module rxe_round_robin #(
   assign any = (request != '0);
   assign grant_below = (masked != '0) ? masked_below : plain_below;
 
-  // Move the priority past the grant once it is used; the prefix of the chosen vector is the grant's
+  // Move the priority to the requests strictly above the grant once it is used
   always_ff @(posedge clk) begin
     if (rst) begin
       above <= '1;
     end
     else if (advance & any) begin
-      above <= ~grant_below;
+      above <= {grant_below[WIDTH-2:0], 1'b0};
     end
   end
 
