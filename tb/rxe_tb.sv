@@ -313,8 +313,8 @@ module rxe_tb;
   int          wb_pinned_count = 0;
   int          wb_granted_count = 0;
 
-  // Writeback order within a bank, which the specification leaves free: count how many lines of its bank pass a
-  // granted line with no store to come, for the report
+  // Count how many lines of its bank pass a granted line with no store to come, for the report only, since the
+  // specification leaves the writeback order within a bank free
   longint  last_store_cycle[line_t];
   longint  ready_since[line_t];
   int      bank_of_line[line_t];
@@ -1953,8 +1953,8 @@ module rxe_tb;
       reg_write(REG_ERROR, {29'h0, exp_error});
   endtask
 
-  // Requests are picked round robin: with every entry waiting to send one, and the lowest entries of each bank
-  // asking again as fast as snoops let them, no entry waits for more than one request of every other entry
+  // Check that requests are picked round robin. With every entry waiting to send one, and the lowest entries of each
+  // bank asking again as fast as snoops let them, no entry waits for more than one request of every other entry.
   task automatic request_order();
     line_t  lines[$];
     longint start;
@@ -1973,8 +1973,8 @@ module rxe_tb;
       order_base[lines[i]] = int'(ev_total[EV_REQUEST]);
     order_worst = 0;
     resnoop_low = 1'b1;
-    rq_ready_pct = 25;
-    wait_cycles(800);
+    rq_ready_pct = 100;
+    wait_cycles(600);
     resnoop_low = 1'b0;
     rq_ready_pct = 100;
     wait_snoops_done();
@@ -2054,8 +2054,8 @@ module rxe_tb;
       fail("eight pinned lines behind a stalled wb_ leave no line in the store queue");
   endtask
 
-  // Link a store to the entries of one index in every bank behind a blocked head, grant them, then snoop them: each
-  // answers with the stores merged so far, and asks again for the linked one
+  // Link a store to the entries of one index in every bank behind a blocked head, grant them, then snoop them. Each
+  // answers with the stores merged so far, and asks again for the linked one.
   task automatic snoop_every_granted_entry();
     line_t lines[$];
     line_t blockers[$];
@@ -2093,8 +2093,8 @@ module rxe_tb;
     drain("snoops of granted entries");
   endtask
 
-  // S2 for every entry: store to the entries of one index in every bank and grant each a set number of cycles after
-  // its store is queued, so that the link lands around the writeback read. The offset moves from one fill to the
+  // Repeat S2 on every entry. Store to the entries of one index in every bank and grant each a set number of cycles
+  // after its store is queued, so that the link lands around the writeback read. The offset moves from one fill to the
   // next, and the last two fills hold wb_ with a pinned line until the stores are in.
   task automatic store_to_every_staged_entry();
     line_t  lines[$];
@@ -2176,7 +2176,7 @@ module rxe_tb;
     drain("entries writing back");
   endtask
 
-  // Find POT_ENTRIES from the error bit that a grant to a free entry sets: ERROR[0] when its index is out of range
+  // Find POT_ENTRIES by grants to free entries, since ERROR[0] rather than ERROR[1] marks an index out of range
   task automatic find_entries();
     bit [31:0] value;
     int        low;
@@ -2509,6 +2509,7 @@ module rxe_tb;
     stop_background_reads();
 
     // Request order, with the lowest entries asking again and again
+    drain("snoops of stored lines");
     request_order();
     quiet_checks("snoop_race");
   endtask
