@@ -41,19 +41,18 @@ something.
      - 243.0 x 194.4
    * - ``place-3``
      - every bank macro input registered
+     - detailed placement
+     - -104.1 global placement, -0.8 place
+     - -0.8 place
+     - -15.7 (ideal clock)
      - see its record
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - not run
+     - 89,867 after synthesis, 93,497 placed logic cells
+     - 243.0 x 194.4
 
 Records
 -------
 
-.. toctree::
-
-   place-1
-   place-2
+- ``place-1.rst``: first trial netlist
+- ``place-2.rst``: 24 entries
+- ``place-3.rst``: registered bank inputs

@@ -8,7 +8,7 @@ built on ASAP7 with the metal stack cut at M7 and timed at 850 MHz at the slow c
 
 ![Placed rxe](doc/images/placement.png)
 
-The picture shows the placed block of run `place-2` (store-queue macros in the west band, the bank quad in the
+The picture shows the placed block of run `place-3` (store-queue macros in the west band, the bank quad in the
 north-east with each mask macro beside its data macro, the blocked east-west channel between the bank rows).
 
 ## Status
@@ -21,17 +21,17 @@ under "Not done yet" below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | placed WNS +1.0 ps, TNS 0 (estimated wires, ideal clock) | `place-2` |
+| clock | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | placed WNS -0.8 ps, TNS -0.8 ps (estimated wires, ideal clock) | `place-3` |
 | hold | met at SS and FF | not measured (no clock tree yet) | |
 | port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC; judged only by a full sign-off run | |
 | clock insertion, skew | at most 350 ps and 80 ps from the corner pin | not measured (no clock tree yet) | |
-| SLVT share | at most 35% of cells | 17.8% of logic cells in the synthesized netlist | `place-1` |
-| outline | 1.25:1, 50% starting utilization | 243.0 x 194.4 um core, 50.0% | `place-2` |
+| SLVT share | at most 35% of cells | 9.7% of 93,497 placed logic cells (`tests/vt/slvt_share.py`) | `place-3` |
+| outline | 1.25:1, 50% starting utilization | 243.0 x 194.4 um core, 50.0% | `place-3` |
 | layers | M1 to M7, nothing above | seven-layer technology built by `scripts/make_tech7.py`; GDS not yet written | |
 | static IR drop | 3% per rail | not measured | |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | bench |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 | bench `test=workload` |
-| size | about 50,000 placed cells (estimate), 14 macros | 89,942 cells after synthesis at 24 entries per bank | `place-2` |
+| size | about 50,000 placed cells (estimate), 14 macros | 89,867 cells after synthesis at 24 entries per bank, 14 macros | `place-3` |
 
 The size is about 80% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
