@@ -19,8 +19,10 @@ foreach port {scan_en test_mode} {
 }
 progress "ports buffered"
 
-# Place for timing, holding every region to about 70% cells
-global_placement -timing_driven -density 0.70
+# Place for timing and routability, holding every region to about 70% cells
+# Without the routability mode the cells packed south-west of the store queue, and the global route there
+# kept 6,700 overflows after 5 rounds, against 525 with it.
+global_placement -timing_driven -routability_driven -density 0.70
 estimate_parasitics -placement
 progress "global placement done"
 

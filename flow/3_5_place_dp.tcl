@@ -2,7 +2,6 @@
 
 source $::env(RXE_ROOT)/flow/common.tcl
 load_stage 3_4_place_resized
-set block [ord::get_db_block]
 set reports $build/reports
 
 # Legalize
@@ -11,6 +10,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 progress "detailed placement done"
+
 # Connect the supplies of the new buffers
 global_connect
 
@@ -30,10 +30,12 @@ report_cell_usage -verbose -file $reports/place_cells.rpt
 progress "setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 
 # Estimate congestion with a global route
+# Five rounds of rip-up bound the run time, so the overflow left is an estimate for the routing stage.
 set_routing_layers -signal $flow(MIN_ROUTING_LAYER)-$flow(MAX_ROUTING_LAYER) \
   -clock $flow(MIN_CLK_ROUTING_LAYER)-$flow(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $flow(MIN_ROUTING_LAYER)-$flow(MAX_ROUTING_LAYER) 0.25
-global_route -congestion_report_file $reports/place_congestion.rpt -congestion_report_iter_step 5 -allow_congestion -verbose
+global_route -congestion_iterations 5 -congestion_report_file $reports/place_congestion.rpt -allow_congestion \
+  -verbose
 estimate_parasitics -global_routing
 progress "after global route: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 report_checks -path_delay max -scenes slow -path_group clk -group_path_count 5 -endpoint_path_count 1 \
