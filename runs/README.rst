@@ -45,9 +45,19 @@ something.
      - -104.1 global placement, -0.8 place
      - -0.8 place
      - -15.7 (ideal clock)
-     - see its record
+     - not measured (its global route was stopped unfinished)
      - not run
      - 89,867 after synthesis, 93,497 placed logic cells
+     - 243.0 x 194.4
+   * - ``place-4``
+     - as ``place-3``, routability-driven placement
+     - detailed placement, global route estimate (5 rounds)
+     - -10.2 place, -217.6 groute
+     - -575 place, -226,887 groute
+     - -15.6 (ideal clock)
+     - 525 after 5 rounds
+     - not run
+     - 89,867 after synthesis
      - 243.0 x 194.4
 
 Records
@@ -56,3 +66,4 @@ Records
 - ``place-1.rst``: first trial netlist
 - ``place-2.rst``: 24 entries
 - ``place-3.rst``: registered bank inputs
+- ``place-4.rst``: routability-driven placement

@@ -19,7 +19,8 @@ the clock tree and hold repair to take up. SLVT cells are 9.7% of the 93,497 pla
 
 The bank paths that missed by 513 ps in ``place-1`` no longer appear among the worst. The placement still leaves the
 tag array and snoop logic spread south-west of the banks (see the picture in the README). The global route for the
-congestion map was started after detailed placement; its figure is not in this record.
+congestion map, with no cap on its rounds, was still running after 45 minutes and was stopped; run ``place-4`` gives
+the congestion figure.
 
 .. list-table::
    :header-rows: 1

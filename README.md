@@ -22,13 +22,15 @@ under "Not done yet" below.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | placed WNS -0.8 ps, TNS -0.8 ps (estimated wires, ideal clock) | `place-3` |
+| clock, global-route wires | same | WNS -217.6 ps, TNS -226.9 ns (lookahead line-address paths; routability-driven placement) | `place-4` |
+| routing congestion | no overflow before detailed routing | 525 overflows after 5 rounds of global route, mostly M4 and M6 | `place-4` |
 | hold | met at SS and FF | not measured (no clock tree yet) | |
 | port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC; judged only by a full sign-off run | |
 | clock insertion, skew | at most 350 ps and 80 ps from the corner pin | not measured (no clock tree yet) | |
 | SLVT share | at most 35% of cells | 9.7% of 93,497 placed logic cells (`tests/vt/slvt_share.py`) | `place-3` |
 | outline | 1.25:1, 50% starting utilization | 243.0 x 194.4 um core, 50.0% | `place-3` |
 | layers | M1 to M7, nothing above | seven-layer technology built by `scripts/make_tech7.py`; GDS not yet written | |
-| static IR drop | 3% per rail | not measured | |
+| static IR drop | 3% per rail | 1.49% VDD, 1.42% VSS, flow estimate on the placed design (not the sign-off analysis; estimate) | `place-4` |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | bench |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 | bench `test=workload` |
 | size | about 50,000 placed cells (estimate), 14 macros | 89,867 cells after synthesis at 24 entries per bank, 14 macros | `place-3` |
