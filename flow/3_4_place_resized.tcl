@@ -2,6 +2,34 @@
 
 source $::env(RXE_ROOT)/flow/common.tcl
 load_stage 3_3_scan_stitch
+set block [ord::get_db_block]
+
+# Move the port buffers to their pins
+# The placer leaves a port's buffer among the logic that it serves, up to 136 um from its pin, and the wire
+# between them then lies outside the block's timing model. Each buffer goes to the core edge beside its pin
+# here, and detailed placement finds it a free site.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  incr moved
+}
+progress "$moved port buffers moved to their pins"
+
 estimate_parasitics -placement
 progress "before repair: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 
