@@ -25,22 +25,32 @@ progress "global route done"
 estimate_parasitics -global_routing
 progress "global route: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
-# Repair setup, then hold, on the routed wires
+# Repair slew, setup and hold on the routed wires, twice
 # scan_en and test_mode are freed for the whole repair, so that their nets to the scan flops and clock gates
 # are buffered on the routed wires too. Under case analysis repair_design leaves a constant net alone.
-global_route -start_incremental
+# The incremental route after the first round detours some of the nets that it reroutes through crowded
+# cells, in steps on M2 and M3 (run route-4: a bank-to-snoop net of 261 guide boxes for 68 um, setup from
+# +0.8 to -339.9 ps and 321 slew misses). The second round repairs what the first round's reroute made.
 set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 400 -verbose
-unset_dont_use $flow(HOLD_CELLS)
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
-set_case_analysis 0 $test_pins
-set_dont_use $flow(HOLD_CELLS)
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
-progress "after repair: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+proc repair_on_routes {round} {
+  global flow test_pins
+  global_route -start_incremental
+  unset_case_analysis $test_pins
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 400 -verbose
+  unset_dont_use $flow(HOLD_CELLS)
+  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
+  set_case_analysis 0 $test_pins
+  set_dont_use $flow(HOLD_CELLS)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::build/reports/grt_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  progress "after repair round $round: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+    TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps,\
+    hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, [sta::max_slew_violation_count] slew misses"
+}
+repair_on_routes 1
+repair_on_routes 2
 
 # Repair antennas with diodes
 repair_antennas -iterations 5 -ratio_margin 20

@@ -129,3 +129,5 @@ Records
 - ``cts-3.rst``: wide trunk, five levels, leaves balanced by delay
 - ``mutant-1.rst``: equivalence proof of the surviving mutant
 - ``route-4.rst``: the tree of ``cts-3``, hold at three corners, the routed ECO in the chain
+- ``place-7.rst``: port buffers beside their pins
+- ``repair-1.rst``: a second repair round after global route
