@@ -514,26 +514,25 @@ module rxe_tb;
     return data;
   endfunction
 
-  function automatic void queue_store(line_t line, int mask_kind);
-    store_line_t s;
-    s.line = line;
-    s.mask = make_mask(mask_kind);
-    s.data = make_data(line, s.mask);
-    s.first_bit5 = 1'b0;
-    s.second_bit5 = 1'b1;
-    s.second_line = line;
-    store_q.push_back(s);
-  endfunction
-
-  function automatic void queue_store_mask(line_t line, bit [63:0] mask);
+  // Queue a store line with its beats' address bit 5 and second line as given
+  function automatic void queue_store_beats(line_t line, bit [63:0] mask, bit first_bit5, bit second_bit5,
+                                            line_t second_line);
     store_line_t s;
     s.line = line;
     s.mask = mask;
     s.data = make_data(line, mask);
-    s.first_bit5 = 1'b0;
-    s.second_bit5 = 1'b1;
-    s.second_line = line;
+    s.first_bit5 = first_bit5;
+    s.second_bit5 = second_bit5;
+    s.second_line = second_line;
     store_q.push_back(s);
+  endfunction
+
+  function automatic void queue_store_mask(line_t line, bit [63:0] mask);
+    queue_store_beats(line, mask, 1'b0, 1'b1, line);
+  endfunction
+
+  function automatic void queue_store(line_t line, int mask_kind);
+    queue_store_mask(line, make_mask(mask_kind));
   endfunction
 
   function automatic line_t pick_recent();
@@ -1763,6 +1762,13 @@ module rxe_tb;
       @(negedge clk);
   endtask
 
+  // Run the traffic as set, with register reads in the background
+  task automatic run_with_reads(int cycles);
+    start_background_reads();
+    wait_cycles(cycles);
+    stop_background_reads();
+  endtask
+
   task automatic set_random_traffic();
     auto_stores = 1'b1;
     auto_owned_pct = 25;
@@ -1907,6 +1913,58 @@ module rxe_tb;
     dsnoop_q.push_back(s);
   endtask
 
+  // Grant a random id and let the grant land
+  task automatic grant_random_id(output int id);
+    id = gen.range(0, 127);
+    grant_now(id, 0);
+    wait_cycles(4);
+  endtask
+
+  // Store to a new line until its request is live
+  task automatic new_pending_line(input int mask_kind, output line_t line, output int id);
+    line = home_line();
+    queue_store(line, mask_kind);
+    wait_live(line, id);
+  endtask
+
+  // Store to a new line from quiet traffic, grants held
+  task automatic quiet_pending_line(input int mask_kind, output line_t line, output int id);
+    set_quiet();
+    grants_on = 1'b0;
+    new_pending_line(mask_kind, line, id);
+  endtask
+
+  // Store to a new line until rq_ offers its request
+  task automatic new_offered_line(output line_t line);
+    line = home_line();
+    queue_store(line, MASK_MIX);
+    wait_rq_offer(line);
+  endtask
+
+  // Grant a line, snoop it offset cycles later and drain
+  task automatic grant_and_snoop(line_t line, int id, int offset, input string what);
+    grant_now(id, 0);
+    snoop_now(line, offset);
+    wait_snoops_done();
+    drain(what);
+  endtask
+
+  // Link a second store offset cycles after the grant, or before it when offset is negative
+  task automatic store_around_grant(line_t line, int id, int offset, bit wait_for_grant);
+    if (offset < 0) begin
+      queue_store(line, MASK_MIX);
+      wait_cycles(-offset);
+      grant_now(id, 0);
+    end
+    else begin
+      grant_now(id, 0);
+      if (wait_for_grant)
+        wait_holds(line);
+      wait_cycles(offset);
+      queue_store(line, MASK_MIX);
+    end
+  endtask
+
   function automatic int figure(int count, longint first, longint last);
     if (first < 0 || last < first)
       return 0;
@@ -2024,14 +2082,12 @@ module rxe_tb;
       reg_write(REG_ERROR, {29'h0, exp_error});
   endtask
 
-  // Check that requests are picked round robin. With every entry waiting to send one, and the lowest entries of each
-  // bank asking again as fast as snoops let them, no entry waits for more than one request of every other entry.
-  task automatic request_order();
-    line_t  lines[$];
-    longint start;
+  // Fill every entry with a new line while rq_ready is low, so that each waits to send its first request
+  task automatic hold_every_request(output line_t lines[$]);
     set_quiet();
     grants_on = 1'b0;
     rq_ready_pct = 0;
+    lines.delete();
     for (int i = 0; i < 4 * pot_entries; i++) begin
       lines.push_back(home_line());
       queue_store(lines[i], MASK_MIX);
@@ -2040,6 +2096,14 @@ module rxe_tb;
     while (query_q.size() > 0 || oa_valid)
       @(negedge clk);
     wait_cycles(20);
+  endtask
+
+  // Check that requests are picked round robin. With every entry waiting to send one, and the lowest entries of each
+  // bank asking again as fast as snoops let them, no entry waits for more than one request of every other entry.
+  task automatic request_order();
+    line_t  lines[$];
+    longint start;
+    hold_every_request(lines);
     foreach (lines[i])
       order_base[lines[i]] = int'(ev_total[EV_REQUEST]);
     order_worst = 0;
@@ -2064,19 +2128,12 @@ module rxe_tb;
   task automatic snoop_every_offered_request();
     bit     swept[int];
     line_t  line;
+    line_t  lines[$];
     int     id;
     int     dropped;
     int     missing;
     longint start;
-    set_quiet();
-    grants_on = 1'b0;
-    rq_ready_pct = 0;
-    for (int i = 0; i < 4 * pot_entries; i++)
-      queue_store(home_line(), MASK_MIX);
-    wait_store_q_empty();
-    while (query_q.size() > 0 || oa_valid)
-      @(negedge clk);
-    wait_cycles(20);
+    hold_every_request(lines);
     start = cycle;
     while (swept.size() < 4 * pot_entries && !finished) begin
       while (!rq_valid)
@@ -2401,6 +2458,13 @@ module rxe_tb;
     end
   endtask
 
+  // Start an ERROR read and return delay cycles after its request rises
+  task automatic start_error_read(int delay);
+    start_sweep_access(1'b0, REG_ERROR, 32'h0);
+    while (cycle < reg_req_cycle + delay)
+      @(negedge clk);
+  endtask
+
   task automatic traffic_phase(int cycles, input string what);
     set_random_traffic();
     start_background_reads();
@@ -2425,6 +2489,26 @@ module rxe_tb;
     while (rst_low < length)
       @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  // Leave full masks in new entries, then reset the main domain with the entries held
+  task automatic reset_over_full_masks(int count, int settle);
+    set_quiet();
+    grants_on = 1'b0;
+    for (int i = 0; i < count; i++)
+      queue_store(home_line(), MASK_FULL);
+    wait_store_q_empty();
+    wait_cycles(settle);
+    reset_main_domain(8);
+    wait_cycles(4);
+  endtask
+
+  // Reset both domains together at their minimum lengths
+  task automatic reset_both_domains();
+    fork
+      reg_reset(4);
+      reset_main_domain(8);
+    join
   endtask
 
   task automatic repeated_run(line_t line, int count, output int rate);
@@ -2536,9 +2620,7 @@ module rxe_tb;
       set_quiet();
       rq_ready_pct = 0;
       sr_ready_pct = 0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_rq_offer(line);
+      new_offered_line(line);
       wait_cycles(3);
       snoop_now(line, 0);
       while (!(snoop_by_line.exists(line) && sr_valid))
@@ -2564,9 +2646,7 @@ module rxe_tb;
     for (int e = 0; e <= 3; e++) begin
       set_quiet();
       rq_ready_pct = 0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_rq_offer(line);
+      new_offered_line(line);
       wait_cycles(2);
       dropped = requests_dropped;
       snoop_now(line, 2);
@@ -2580,11 +2660,7 @@ module rxe_tb;
 
     // A live request whose line is snooped: the home drops it, and the engine asks again after the response
     for (int d = 0; d <= 4; d++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_live(line, id);
+      quiet_pending_line(MASK_MIX, line, id);
       wait_cycles(d);
       dropped = requests_cancelled;
       snoop_now(line, 0);
@@ -2620,21 +2696,9 @@ module rxe_tb;
             wb_ready_pct = 0;
             queue_store(owned_pool[gen.range(0, owned_pool.size() - 1)], MASK_MIX);
           end
-          line = home_line();
-          queue_store(line, MASK_MIX);
-          wait_live(line, id);
+          new_pending_line(MASK_MIX, line, id);
           wait_cycles(4);
-          if (a < 0) begin
-            queue_store(line, MASK_MIX);
-            wait_cycles(-a);
-            grant_now(id, 0);
-          end
-          else begin
-            grant_now(id, 0);
-            wait_holds(line);
-            wait_cycles(a);
-            queue_store(line, MASK_MIX);
-          end
+          store_around_grant(line, id, a, 1'b1);
           wait_store_q_empty();
           snoop_now(line, d - 1);
           wait_cycles(12);
@@ -2648,16 +2712,9 @@ module rxe_tb;
 
     // R2: sweep a snoop across the commit that a grant starts
     for (int d = 0; d <= 12; d++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_live(line, id);
+      quiet_pending_line(MASK_MIX, line, id);
       wait_cycles(8);
-      grant_now(id, 0);
-      snoop_now(line, d);
-      wait_snoops_done();
-      drain("snoop around a commit");
+      grant_and_snoop(line, id, d, "snoop around a commit");
     end
 
     // Every entry snooped while pending, and while its request waits in rq_
@@ -2675,9 +2732,7 @@ module rxe_tb;
     snoop_held_w = 3;
     rq_ready_pct = 50;
     sr_ready_pct = 60;
-    start_background_reads();
-    wait_cycles(1500);
-    stop_background_reads();
+    run_with_reads(1500);
 
     // Request order, with the lowest entries asking again and again
     drain("snoops of stored lines");
@@ -2696,11 +2751,7 @@ module rxe_tb;
     // Grant and snoop of one entry in one cycle, with and without a store in flight
     same_cycle = 0;
     for (int v = 0; v < 8; v++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_live(line, id);
+      quiet_pending_line(MASK_MIX, line, id);
       wait_cycles((v < 4) ? 10 : v - 4);
       if (v % 2 == 1)
         queue_store(line, MASK_MIX);
@@ -2719,35 +2770,21 @@ module rxe_tb;
 
     // R3: a second store links to the entry around the cycle in which its grant and a snoop meet
     for (int w = 0; w <= 10; w++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_live(line, id);
+      quiet_pending_line(MASK_MIX, line, id);
       wait_cycles(6);
       queue_store(line, MASK_MIX);
       wait_cycles(w);
-      grant_now(id, 0);
-      snoop_now(line, 0);
-      wait_snoops_done();
-      drain("link around a grant and snoop");
+      grant_and_snoop(line, id, 0, "link around a grant and snoop");
     end
 
     // S3: the snoop follows the grant by a few cycles, as home rule 3 allows
     for (int d = 1; d <= 4; d++) begin
       for (int v = 0; v < 2; v++) begin
-        set_quiet();
-        grants_on = 1'b0;
-        line = home_line();
-        queue_store(line, MASK_MIX);
-        wait_live(line, id);
+        quiet_pending_line(MASK_MIX, line, id);
         wait_cycles(3);
         if (v == 1)
           queue_store(line, MASK_MIX);
-        grant_now(id, 0);
-        snoop_now(line, d);
-        wait_snoops_done();
-        drain("snoop after grant");
+        grant_and_snoop(line, id, d, "snoop after grant");
       end
     end
     progress("snoops after grants done");
@@ -2762,9 +2799,7 @@ module rxe_tb;
     snoop_stored_w = 4;
     auto_reuse_pct = 60;
     grant_max = 20;
-    start_background_reads();
-    wait_cycles(1200);
-    stop_background_reads();
+    run_with_reads(1200);
     quiet_checks("grant_snoop");
   endtask
 
@@ -2775,26 +2810,15 @@ module rxe_tb;
 
     // R2: the snoop lands anywhere around the commit of the writeback that the grant starts
     for (int d = 0; d <= 24; d++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_live(line, id);
+      quiet_pending_line(MASK_MIX, line, id);
       wait_cycles(8);
-      grant_now(id, 0);
-      snoop_now(line, d);
-      wait_snoops_done();
-      drain("snoop around a commit");
+      grant_and_snoop(line, id, d, "snoop around a commit");
     end
     progress($sformatf("snoops around commits done, %0d with data", snoops_data));
 
     // R8: wb_ready stalls while a snoop waits for a line that is writing back; misses still answer in 5 cycles
     for (int v = 0; v < 2; v++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_live(line, id);
+      quiet_pending_line(MASK_MIX, line, id);
       wait_cycles(6);
       if (v == 0) begin
         wb_stall_line = line;
@@ -2833,11 +2857,7 @@ module rxe_tb;
     // S2: a new store reaches an entry whose line waits for the writeback port
     for (int blocked = 0; blocked < 3; blocked++) begin
       for (int d = -12; d <= 12; d++) begin
-        set_quiet();
-        grants_on = 1'b0;
-        line = home_line();
-        queue_store(line, MASK_MIX);
-        wait_live(line, id);
+        quiet_pending_line(MASK_MIX, line, id);
         wait_cycles(6);
         if (blocked > 0)
           wb_ready_pct = 0;
@@ -2846,18 +2866,7 @@ module rxe_tb;
           wait_store_q_empty();
           wait_cycles(8);
         end
-
-        // Send the new store d cycles after the grant, or before it when d is negative
-        if (d < 0) begin
-          queue_store(line, MASK_MIX);
-          wait_cycles(-d);
-          grant_now(id, 0);
-        end
-        else begin
-          grant_now(id, 0);
-          wait_cycles(d);
-          queue_store(line, MASK_MIX);
-        end
+        store_around_grant(line, id, d, 1'b0);
         wait_store_q_empty();
         wait_cycles(12);
         wb_ready_pct = 100;
@@ -2887,9 +2896,7 @@ module rxe_tb;
     // Slow the device cache
     set_random_traffic();
     wb_ready_pct = 40;
-    start_background_reads();
-    wait_cycles(1200);
-    stop_background_reads();
+    run_with_reads(1200);
     quiet_checks("writeback_stall");
   endtask
 
@@ -2922,14 +2929,7 @@ module rxe_tb;
     quiet_checks("after a minimum reset");
 
     // R5 after a reset: entries left with full masks, then sparse stores into them
-    set_quiet();
-    grants_on = 1'b0;
-    for (int i = 0; i < 40; i++)
-      queue_store(home_line(), MASK_FULL);
-    wait_store_q_empty();
-    wait_cycles(30);
-    reset_main_domain(8);
-    wait_cycles(4);
+    reset_over_full_masks(40, 30);
     set_quiet();
     grants_on = 1'b0;
     for (int i = 0; i < 40; i++)
@@ -2992,13 +2992,8 @@ module rxe_tb;
       wait_cycles(10);
       for (int j = 0; j < 3; j++) begin
         grants_on = 1'b0;
-        line = home_line();
-        queue_store(line, MASK_SPARSE);
-        wait_live(line, id);
-        grant_now(id, 0);
-        snoop_now(line, gen.range(0, 4));
-        wait_snoops_done();
-        drain("data response after a reset");
+        new_pending_line(MASK_SPARSE, line, id);
+        grant_and_snoop(line, id, gen.range(0, 4), "data response after a reset");
       end
       quiet_checks("after a reset with data responses waiting");
     end
@@ -3048,11 +3043,7 @@ module rxe_tb;
 
     // S6: a grant accepted just before the reset must not reach the entry allocated after it
     for (int off = 0; off < 4; off++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_MIX);
-      wait_live(line, id);
+      quiet_pending_line(MASK_MIX, line, id);
       wait_cycles(5);
       if (off == 0) begin
         grant_now(id, 0);
@@ -3086,14 +3077,9 @@ module rxe_tb;
     full = int'(cycle - reg_req_cycle);
     check_error("before the sweep");
     for (int d = 0; d <= full; d++) begin
-      if (d % 2 == 0) begin
-        bad_id = gen.range(0, 127);
-        grant_now(bad_id, 0);
-        wait_cycles(4);
-      end
-      start_sweep_access(1'b0, REG_ERROR, 32'h0);
-      while (cycle < reg_req_cycle + d)
-        @(negedge clk);
+      if (d % 2 == 0)
+        grant_random_id(bad_id);
+      start_error_read(d);
       rst_n = 1'b0;
       wait_cycles(8);
       rst_n = 1'b1;
@@ -3191,10 +3177,7 @@ module rxe_tb;
       set_random_traffic();
       start_background_reads();
       wait_cycles(gen.range(150, 400));
-      fork
-        reg_reset(4);
-        reset_main_domain(8);
-      join
+      reset_both_domains();
       stop_background_reads();
       expect_reg(REG_ID, ID_VALUE, "first access after both resets");
       wait_cycles(200);
@@ -3225,18 +3208,10 @@ module rxe_tb;
     wait_sweep_access();
     full = int'(cycle - reg_req_cycle);
     for (int d = 0; d <= full; d += 2) begin
-      if (d % 4 == 0) begin
-        bad_id = gen.range(0, 127);
-        grant_now(bad_id, 0);
-        wait_cycles(4);
-      end
-      start_sweep_access(1'b0, REG_ERROR, 32'h0);
-      while (cycle < reg_req_cycle + d)
-        @(negedge clk);
-      fork
-        reg_reset(4);
-        reset_main_domain(8);
-      join
+      if (d % 4 == 0)
+        grant_random_id(bad_id);
+      start_error_read(d);
+      reset_both_domains();
       wait_sweep_access();
       if (sweep_done && sweep_result != 32'(error_of_id(bad_id)) && sweep_result != 32'h0)
         fail($sformatf("ERROR read across both resets gives %h after a grant to id %h", sweep_result, bad_id));
@@ -3328,19 +3303,16 @@ module rxe_tb;
     // Store to owned lines at random
     set_random_traffic();
     auto_owned_pct = 60;
-    start_background_reads();
-    wait_cycles(800);
-    stop_background_reads();
+    run_with_reads(800);
     quiet_checks("pinned_lines");
   endtask
 
   task automatic test_errors();
-    line_t       line;
-    int          id;
-    bit [31:0]   value;
-    store_line_t s;
-    int          entries;
-    int          n;
+    line_t     line;
+    int        id;
+    bit [31:0] value;
+    int        entries;
+    int        n;
 
     // ERROR[1]: a grant to an entry that is not pending
     set_quiet();
@@ -3356,9 +3328,7 @@ module rxe_tb;
 
     // A second grant of a granted entry
     grants_on = 1'b0;
-    line = home_line();
-    queue_store(line, MASK_MIX);
-    wait_live(line, id);
+    new_pending_line(MASK_MIX, line, id);
     grant_now(id, 0);
     grant_now(id, 1);
     wait_cycles(6);
@@ -3376,13 +3346,7 @@ module rxe_tb;
     // ERROR[2]: beats out of order, still written in their places of the pair
     for (int v = 0; v < 4; v++) begin
       line = home_line();
-      s.line = line;
-      s.mask = make_mask(MASK_MIX);
-      s.data = make_data(line, s.mask);
-      s.first_bit5 = (v == 0 || v == 2);
-      s.second_bit5 = (v == 0 || v == 3);
-      s.second_line = (v == 3) ? home_line() : line;
-      store_q.push_back(s);
+      queue_store_beats(line, make_mask(MASK_MIX), v == 0 || v == 2, v == 0 || v == 3, (v == 3) ? home_line() : line);
       wait_store_q_empty();
       drain("beats out of order");
       check_error($sformatf("beat order case %0d", v));
@@ -3391,25 +3355,15 @@ module rxe_tb;
     end
 
     // A pair whose second transfer names another line is the first transfer's line
-    s.line = home_line();
-    s.mask = make_mask(MASK_FULL);
-    s.data = make_data(s.line, s.mask);
-    s.first_bit5 = 1'b0;
-    s.second_bit5 = 1'b1;
-    s.second_line = home_line();
-    store_q.push_back(s);
+    line = home_line();
+    queue_store_beats(line, make_mask(MASK_FULL), 1'b0, 1'b1, home_line());
     drain("second transfer with another line");
     check_error("second transfer with another line");
 
     // Both bits, cleared one at a time
     grant_now(gen.range(0, 127), 0);
-    s.line = home_line();
-    s.mask = make_mask(MASK_MIX);
-    s.data = make_data(s.line, s.mask);
-    s.first_bit5 = 1'b1;
-    s.second_bit5 = 1'b1;
-    s.second_line = s.line;
-    store_q.push_back(s);
+    line = home_line();
+    queue_store_beats(line, make_mask(MASK_MIX), 1'b1, 1'b1, line);
     drain("two errors");
     check_error("two errors");
     reg_write(REG_ERROR, 32'h4);
@@ -3564,14 +3518,7 @@ module rxe_tb;
     int    id;
 
     // Leave full masks in every entry's mask rows, then reset with the entries held
-    set_quiet();
-    grants_on = 1'b0;
-    for (int i = 0; i < 128; i++)
-      queue_store(home_line(), MASK_FULL);
-    wait_store_q_empty();
-    wait_cycles(60);
-    reset_main_domain(8);
-    wait_cycles(4);
+    reset_over_full_masks(128, 60);
     progress("full masks left in every entry before the reset");
 
     // R5: stores into every entry just after the reset, with sparse masks and empty beats
@@ -3601,22 +3548,13 @@ module rxe_tb;
 
     // A snoop takes a granted entry before its first merge, with stale mask rows left by a reset
     for (int i = 0; i < 8; i++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      for (int j = 0; j < 16; j++)
-        queue_store(home_line(), MASK_FULL);
-      wait_store_q_empty();
-      wait_cycles(30);
-      reset_main_domain(8);
-      wait_cycles(4);
+      reset_over_full_masks(16, 30);
       set_quiet();
       grants_on = 1'b0;
       wb_ready_pct = 0;
       queue_store(owned_pool[gen.range(0, 5)], MASK_FULL);
       queue_store(owned_pool[gen.range(6, 11)], MASK_FULL);
-      line = home_line();
-      queue_store(line, MASK_SPARSE);
-      wait_live(line, id);
+      new_pending_line(MASK_SPARSE, line, id);
       grant_now(id, 0);
       snoop_now(line, i % 3);
       wait_snoops_done();
@@ -3670,11 +3608,7 @@ module rxe_tb;
 
     // S2: a run to a granted line while the writeback port stalls, so links meet staged copies
     for (int i = 0; i < 4; i++) begin
-      set_quiet();
-      grants_on = 1'b0;
-      line = home_line();
-      queue_store(line, MASK_RANDOM);
-      wait_live(line, id);
+      quiet_pending_line(MASK_RANDOM, line, id);
       wait_cycles(6);
       wb_ready_pct = 30;
       if (i % 2 == 1)
