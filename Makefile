@@ -8,7 +8,7 @@ SIGNOFF_THREADS ?= 4
 # Flags for the full sign-off run, such as --record to write its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci ci-signoff ci-flow early docs-check signoff power-sources power-sources-check
+.PHONY: help ci ci-signoff ci-flow early docs-check signoff signoff-run power-sources power-sources-check
 
 help:
 	@echo "make ci          landing checks, side by side: lock, design, bench, coverage and mutants; flow to global"
@@ -39,14 +39,13 @@ power-sources-check: $(FLOW_BUILD)/6_final.odb
 	@if diff -q signoff/rxe.power.toml $(FLOW_BUILD)/rxe.power.toml; then echo "power: feed points agree"; \
 	else echo "power: the straps moved; run make power-sources and commit signoff/rxe.power.toml"; exit 1; fi
 
-# Whole flow to GDS, the full sign-off run, the project's own checks, then the hand-off views and their check
+# Whole flow to GDS, then the full sign-off run, the project's own checks and the hand-off views side by side
 # Each runs whatever the others give, and any one failing fails the target.
 signoff: $(FLOW_BUILD)/6_final.gds power-sources-check
-	@status=0; \
-	signoff run signoff/rxe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-run own-checks views-check
+
+signoff-run:
+	signoff run signoff/rxe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Documents parse
 docs-check:

@@ -138,6 +138,12 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
+if {![llength $touched]} {
+  progress "the repair changed no net, so the routed wires stand"
+  global_connect
+  save_stage 5_3_eco
+  exit
+}
 progress "rerouting [llength $touched] nets"
 
 # Route the touched nets globally
