@@ -155,8 +155,10 @@ global_connect
 save_stage 5_3_eco_placed
 
 # Route in detail in a session of its own, and retry when the router finds a pin without access
-# The router can stop with DRT-1231 on a pin of a net whose wires were kept, next to a new or moved cell.
-# The wires of every net on that pin's cell are then taken off too, and the route starts again.
+# The router can stop with DRT-1231 on a pin of a net whose wires were kept. On route-4's ECO it named one
+# scan flop's SE pin, and after that cell's nets were cleared, two other flops' SE pins, on nets that still had
+# their wires. The second attempt therefore clears the nets of the named cells, and a third takes every wire
+# off and routes the whole block again on the ECO's guides, as the detailed route stage does.
 proc route_session {attempt} {
   global build
   set log $build/logs/5_3_eco_route_$attempt.log
@@ -185,10 +187,23 @@ while {1} {
       }
     }
   }
-  if {![llength $pins] || $attempt >= 4} {
+  if {![llength $pins] || $attempt >= 3} {
     error "detailed route of the ECO failed (attempt $attempt), see $build/logs/5_3_eco_route_$attempt.log"
   }
   set cleared 0
+  if {$attempt == 2} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    progress "attempt 2 stopped on [llength [lsort -unique $pins]] pins: $cleared nets cleared for a full route"
+    save_stage 5_3_eco_placed
+    incr attempt
+    continue
+  }
   foreach pin [lsort -unique $pins] {
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
