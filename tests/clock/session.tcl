@@ -87,21 +87,27 @@ proc load_session {mode sdc libs} {
 # whose SE or ENA is constant 1, which would leave the gated branches out of shift mode. The enable is
 # disconnected in this session only, and the case analysis is toggled on it so that constants are found again.
 proc open_held_gates {mode} {
-    set freed 0
+    set held {}
     foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
         foreach name {SE ENA} {
             set pin [get_pins -quiet [get_full_name $gate]/$name]
             if {$pin eq "" || [sta::pin_sim_logic_value $pin] ne "1"} continue
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} continue
-            disconnect_pin [get_full_name $net] $pin
-            set_case_analysis 0 $pin
-            unset_case_analysis $pin
-            incr freed
+            lappend held [list $pin $net]
         }
     }
-    if {$freed} {
-        puts "session $mode: NOTE $freed clock-gate enables held at 1 by case analysis are left open for timing"
+
+    # Disconnect all of them before the constants are found again, which takes a second or two each time
+    foreach entry $held {
+        lassign $entry pin net
+        disconnect_pin [get_full_name $net] $pin
+    }
+    if {[llength $held]} {
+        set pins [lmap entry $held {lindex $entry 0}]
+        set_case_analysis 0 $pins
+        unset_case_analysis $pins
+        puts "session $mode: NOTE [llength $held] clock-gate enables held at 1 by case analysis are left open for timing"
     }
 }
 
