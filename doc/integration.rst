@@ -109,7 +109,7 @@ and is asynchronous to ``clk``, so the two need no balancing.
 
 The block's own tree carries ``clk`` from the pin to its registers and macros.
 Its insertion delay and skew were measured from the corner pin on the routed
-layout of run ``route-3``:
+layout of run ``route-4`` (without its ECO, whose tree is the same):
 
 .. list-table::
    :header-rows: 1
@@ -120,18 +120,18 @@ layout of run ``route-3``:
      - skew (ps)
      - limit
    * - SS
-     - 497.0
-     - 168.0
+     - 376.7
+     - 64.8
      - 350 ps insertion, 80 ps skew
    * - FF
-     - 401.3
-     - 168.3
+     - 275.6
+     - 55.0
      - 350 ps insertion, 80 ps skew
 
-Both figures are over their limits, so the block does not yet balance with the
-link layer as planned, and you must allow for the insertion above when you
-tune the spine. The timing models carry the tree as the clock pin's minimum
-and maximum clock-tree path, and every arc in them already includes it.
+The skew is within its limit. The insertion at SS is 26.7 ps over, so you must
+allow for it when you tune the spine. The timing models carry the tree as the
+clock pin's minimum and maximum clock-tree path, and every arc in them already
+includes it.
 
 Port budgets
 ------------
@@ -427,7 +427,10 @@ Note the following limits of the models when you time the top with them:
   delay that your load adds across it is missed. On the same database the
   buffers of ``sr_valid`` and ``wb_valid`` stood about 120 and 136 um from
   their pins and drove 21 to 24 fF of wire. For them the late model was 6.5 to
-  11.3 ps optimistic and the early model 6.1 to 11.2 ps pessimistic.
+  11.3 ps optimistic and the early model 6.1 to 11.2 ps pessimistic. The flow
+  now places every port buffer beside its pin (run ``place-7``: within 3.4 um
+  at detailed placement), and the models of a routed layout built that way
+  have not yet been checked.
 * The early model's output slews are those of the late paths, so the gates
   that you connect to an output see the late slew in a hold check.
 * Setup and hold of inputs, and the late and early clock-to-output of outputs

@@ -64,13 +64,26 @@ Routed ECO
 ----------
 
 On extracted parasitics the ECO's repair took setup at SS from -308.5 to +2.1 ps and hold from -18.3 to +5.0 ps
-at all three corners (the estimate before its reroute), with 490 cells added and 1,227 nets rerouted; 182 slew
-misses were left. Its detailed route (first attempt) had not ended at landing, so whether the DRT-1231 retry is
-needed or works is not known::
+at all three corners (the estimate before its reroute), with 490 cells added (385 hold cells), 83 cells resized
+and 1,227 nets rerouted; 182 slew misses were left::
 
     flow: routed, extracted: setup WNS -308.5 ps, TNS -4455.1 ps, hold WNS -18.3 ps (-18.3 ps with scan_en free), 569 slew and 1 cap misses
     flow: after setup repair: setup WNS 2.1 ps, TNS 0.0 ps, hold WNS -18.3 ps (-18.3 ps with scan_en free), 182 slew and 0 cap misses
     flow: after hold repair: setup WNS 2.1 ps, TNS 0.0 ps, hold WNS 5.0 ps (5.0 ps with scan_en free), 182 slew and 0 cap misses
+
+Its detailed route was continued after landing, one session at a time on 4 threads. Each attempt spent about 25
+to 40 minutes on pin access before routing. The first stopped 14 minutes into its first round::
+
+    [ERROR DRT-1231] Pin u_writeback.second_data\[62\]$_DFF_P_/SE does not have access point
+
+No cell near that flop had been added or moved, and every net on it still had its wires. With that flop's five
+nets cleared, the second attempt passed the spot and stopped on two other scan flops' SE pins
+(``bank[1].u_bank.held[0][20]`` and ``u_snoop.sr_data[98]``), whose nets had also kept their wires. The named pins
+are not on rerouted nets, so clearing them one cell at a time does not converge. The first round also read
+3,561 violations at 30% and 8,546 at 80% on a layout that had none, which points at the kept wires meeting the
+new and moved cells. The ECO stage now clears the named cells' nets once and then takes every wire off and routes
+the block on its guides (``flow/5_3_eco.tcl``). That full route of this database was started on 4 threads and is
+recorded below if it ended before landing.
 
 Final layout without the ECO
 ----------------------------
@@ -90,11 +103,59 @@ Final layout without the ECO
    * - lvs, equiv, crossings, grid, placement, parasitics, corners, structure, design, size, bench, coverage,
        macros
      - pass
-   * - clocks, ir, power, drc, routing, mutants, gatesim and the rest
+   * - clocks
+     - passes (only its stale pending row failed)
+   * - ir, power, drc, routing, mutants, gatesim and the rest
      - not finished at landing
    * - own checks
      - SLVT share (of 90,125 logic cells), no upper metal, four-state RTL and netlist, and scan shift through
-       all eight chains pass; insertion and skew and clock slew had not finished at landing
+       all eight chains pass; clock slew passes and insertion misses (below, run after landing)
+
+Clock tree on the routed layout
+-------------------------------
+
+The own clock checks were run again after landing on the final layout without the ECO (its tree is the one the
+ECO keeps), with extracted parasitics, once the shift-mode sessions had been made to open the held clock-gate
+enables in one step (they had run for over an hour each before). Sign-off's ``clocks`` check had already passed
+on this layout, and only the stale pending row failed it.
+
+.. list-table:: ``clk`` from the corner pin, every register and SRAM clock pin (18,769), func and shift alike
+   :header-rows: 1
+
+   * - corner
+     - latest (ps)
+     - earliest (ps)
+     - skew (ps)
+     - limit
+   * - SS
+     - 376.7
+     - 311.9
+     - 64.8
+     - 350 and 80
+   * - FF
+     - 275.6
+     - 220.7
+     - 55.0
+     - 350 and 80
+
+Skew passes, and insertion misses by 26.7 ps at SS (``route-3``: 497.0 and 168.0 ps). The clock-slew check
+passes at SS and FF in both modes, with 108.7 ps worst against 320 ps at the input of the level-5 buffer that
+the trunk drives. The latest pin, ``bank[2].u_bank.out_data[194]``, at SS::
+
+    clkbuf_trunk_508/Y  (BUFx24)    26.7   37.8
+    clkbuf_L5_167/Y     (BUFx24)    77.6  115.4   trunk wire and 44 fF
+    clkbuf_L4_253/Y     (BUFx24)    53.9  169.3
+    clkbuf_L3_254/Y     (BUFx24)    45.9  215.1
+    clkbuf_L2_270/Y     (BUFx24)    59.9  275.0   15 fF of thin wire
+    clkbuf_L1_274/Y     (BUFx24)    27.2  302.2
+    clkpad_994/Y        (BUFx2)     30.3  332.6   balancing pad
+    u_out_gate.u_icg_clone_3/GCLK   26.8  359.4   28 registers
+    out_data[194]/CLK               17.3  376.7
+
+(columns: delay and arrival, ps). The latest pin sits behind a balancing pad, so the leaf that the placement
+estimate found latest is not the latest on routed wires. The pad's 30 ps exceed the 27 ps by which insertion misses.
+Balancing to a target below the estimate's latest leaf, by about the pad delay, would trade some of the 15 ps of
+skew margin for insertion; it was not tried in this session.
 
 The setup miss without the ECO is the one that the repair after global route created (the record's first
 table), and the slew misses sit on the same kind of net; the ECO's repair clears the setup miss on extracted
