@@ -284,10 +284,11 @@ and 219.328 um, both at y = 20, 60, 100, 140 and 176.12 um. The list stands in `
 the final layout by ``scripts/power_sources.py``. Your bumps or straps above
 the block must feed at least these points.
 
-Sign-off measured the static drop of run ``route-3`` at 114.1 mW, the power of
-the testbench's workload at the typical corner with extracted parasitics. It
-adds the requirements' estimates of 3 mW for each 64x256 macro and 2 mW for
-each two-port macro (32 mW in all) to each macro's own Liberty power.
+Sign-off measured the static drop of run ``route-4`` (its routed layout
+without the ECO) at 117 mW, the power of the testbench's workload at the
+typical corner with extracted parasitics. It adds the requirements' estimates
+of 3 mW for each 64x256 macro and 2 mW for each two-port macro (32 mW in all)
+to each macro's own Liberty power.
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +298,12 @@ each two-port macro (32 mW in all) to each macro's own Liberty power.
      - drop
      - limit and worst place
    * - ``VDD``
-     - 3.15%
-     - 3%, over by 1 mV, worst 22 mV at the macro clock buffer
-       ``clkbuf_macro_10`` (38.8, 188.2) in the top row of the west band
+     - 2.41%
+     - 3%, met, worst 16.9 mV beside the store queue's copy macro
+       ``u_store_in.u_copy.u_macro`` (45.6, 108.8)
    * - ``VSS``
-     - 2.47%
-     - 3%, met
+     - 2.45%
+     - 3%, met, worst 17.2 mV at the same place
 
 The block's drop adds to that of your grid above the feed points, so the two
 levels must share the chip's budget between them.

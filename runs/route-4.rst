@@ -105,7 +105,9 @@ Final layout without the ECO
      - pass
    * - clocks
      - passes (only its stale pending row failed)
-   * - ir, power, drc, routing, mutants, gatesim and the rest
+   * - ir
+     - passes (run after landing, below)
+   * - power, drc, routing, mutants, gatesim and the rest
      - not finished at landing
    * - own checks
      - SLVT share (of 90,125 logic cells), no upper metal, four-state RTL and netlist, and scan shift through
@@ -156,6 +158,30 @@ the trunk drives. The latest pin, ``bank[2].u_bank.out_data[194]``, at SS::
 estimate found latest is not the latest on routed wires. The pad's 30 ps exceed the 27 ps by which insertion misses.
 Balancing to a target below the estimate's latest leaf, by about the pad delay, would trade some of the 15 ps of
 skew margin for insertion; it was not tried in this session.
+
+Static IR drop on the routed layout
+-----------------------------------
+
+Sign-off's ``ir`` check alone (``signoff run --only ir``) was run on the same layout after landing. Both rails
+pass, with the peak beside the store queue's copy macro rather than in the west band's top row, where route-3
+peaked before the SRAM grid halo was cut to 1.8 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - route-3
+     - route-4 without the ECO
+   * - VDD
+     - 3.15%
+     - 2.41% (16.9 mV at ``u_store_in.u_copy.u_macro``)
+   * - VSS
+     - 2.47%
+     - 2.45% (17.2 mV, same place)
+
+The total power behind it is 117 mW at TT. The check's per-instance table sums to 85.2 mW, of which the SRAM
+macros' own Liberty gives 57.3 mW, the clock tree and its gates 15.1 mW, the registers 7.4 mW and the rest of the
+logic 5.5 mW. The remaining 32 mW are the specification's per-macro additions, which sign-off puts on the macros.
 
 The setup miss without the ECO is the one that the repair after global route created (the record's first
 table), and the slew misses sit on the same kind of net; the ECO's repair clears the setup miss on extracted
