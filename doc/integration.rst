@@ -463,29 +463,29 @@ Open items
 ----------
 
 The block is not signed off. The checks that still fail are listed in
-``signoff/pending``, and each is recorded with its cause in run ``route-3``:
+``signoff/pending``, each with its cause:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - item
-     - state on run ``route-3``
+     - state
    * - setup
-     - -66.3 ps at SS on 13 endpoints, all into the snoop match stage
+     - -308.5 ps at SS on the final layout of run ``route-4`` without its ECO.
+       In run ``route-5`` the routed layout read -51.3 ps and the ECO's repair
+       +2.0 ps before its reroute, which had not ended.
    * - hold
-     - -31.8 ps at FF on 445 endpoints (bank write data, scan-in), -15.0 ps at
-       TT and -9.5 ps at SS at link and device-cache input registers
-   * - IR drop
-     - ``VDD`` 3.15% against 3%
-   * - clock slew
-     - 75.1 ps at TT against 60 ps on 18 of 18,794 clock pins
+     - -18.3 ps at FF and -10.3 ps at TT on ``route-4`` without its ECO, +5.0
+       ps at all three corners after the ECO's repair in ``route-5``
    * - electrical
-     - 223 pins over the 320 ps slew limit at SS
-   * - clock insertion and skew
-     - 497.0 ps and 168.0 ps at SS, against 350 ps and 80 ps
+     - 566 pins over the 320 ps slew limit at SS on ``route-4`` without its
+       ECO, 62 left after the ECO's repair in ``route-5``
+   * - clock insertion
+     - 376.7 ps at SS against 350 ps (skew 64.8 ps passes)
+   * - views
+     - the models of a routed layout have not yet been checked against flat
+       timing
 
-Run ``route-3`` was built before the routed-design ECO stage, which repairs
-slew, capacitance, setup and hold on extracted parasitics, joined the chain to
-the final views. That stage has not yet run on a routed database, so the
-figures above are those without it.
+The clock slew, the clock checks of sign-off and the static IR drop pass on
+the routed layout of ``route-4``.

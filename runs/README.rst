@@ -103,12 +103,22 @@ something.
      - 234.9 x 187.9
    * - ``route-4``
      - commit 9ae38bb, tree of ``cts-3``, hold at three corners
-     - detailed route; final layout without the ECO judged in part (the ECO unfinished at landing)
+     - detailed route; final layout without the ECO judged in part (its ECO route stopped twice on DRT-1231)
      - +57.3 place, -101.3 groute, -339.9 groute after repair, -308.5 sign-off without the ECO
      - -2,328 groute after repair
      - -18.3 (sign-off without the ECO, FF)
      - 0
      - 0 router violations, sign-off lvs passed, drc unfinished
+     - 79,561 after synthesis, 90,125 logic cells routed
+     - 234.9 x 187.9
+   * - ``route-5``
+     - final flow: port buffers at their pins, two repair rounds after global route
+     - routed ECO (its detailed route unfinished at landing)
+     - +57.3 place, -152.3 groute, -10.7 groute after two rounds, -51.3 extracted, +2.0 after the ECO's repair
+     - -10.7 groute after repair, -386.0 extracted
+     - -4.8 extracted, +5.0 after the ECO's repair
+     - 0
+     - 0 router violations, 0 antenna violations
      - 79,561 after synthesis
      - 234.9 x 187.9
 
@@ -131,3 +141,4 @@ Records
 - ``route-4.rst``: the tree of ``cts-3``, hold at three corners, the routed ECO in the chain
 - ``place-7.rst``: port buffers beside their pins
 - ``repair-1.rst``: a second repair round after global route
+- ``route-5.rst``: port buffers at their pins, two repair rounds, the routed ECO

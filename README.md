@@ -13,39 +13,42 @@ bank quad in the north-east with each mask macro beside its data macro, and the 
 
 ## Status
 
-The design is **not signed off**. Run `route-3` rebuilt it with `make signoff` to a routed GDS and a whole
-`signoff` run, whose verdict is SIGNOFF OPEN: every check that fails stands in `signoff/pending` with its figure
-and cause. Four checks miss (`slack`, `ir` on VDD only, `clocks`, `electrical`), and the project's own checks miss
-on clock insertion and skew. The records are `runs/route-3.rst` and, for the clock tree, `runs/cts-2.rst`.
+The design is **not signed off**. No run has reached SIGNOFF PASS, and no run of the current flow has yet
+finished its routed ECO and a whole `signoff` run.
 
-The flow has since changed: a clock tree on a wide trunk balanced by measured delay (`runs/cts-3.rst`), hold
-repair at SS, TT and FF, the routed ECO in the chain of `make signoff`, and the hand-off views with their check.
-Run `route-4` takes these through `make signoff`. Its detailed route finished with no violation, but the routed
-ECO was still routing at landing. A final layout built without the ECO was judged in part: setup misses by
-308.5 ps at SS on a snoop buffer path that the repair after global route made, which the ECO's repair clears on
-extracted parasitics (+2.1 ps), and LVS, equivalence and the bench pass. The table below still quotes `route-3`
+Run `route-4` (commit 9ae38bb) routed without a violation. Its final layout without the ECO was judged by
+`signoff` in part: `clocks`, `ir`, `lvs`, `equiv`, `crossings`, `grid`, `placement`, the bench and coverage pass,
+while `slack` and `electrical` miss on nets that the repair after global route had let the router detour. On that
+layout the clock tree meets its skew limit and clock slew, and its insertion misses by 26.7 ps at SS
 (`runs/route-4.rst`).
+
+Run `route-5` took the flow of the final commit (restarted twice as the fixes landed, `runs/route-5.rst`). Port
+buffers now stand at their pins (`runs/place-7.rst`), and a second repair round after global route removes the
+detours (`runs/repair-1.rst`): detailed routing ended with no violation and no antenna, and on extracted
+parasitics setup read -51.3 ps and hold -4.8 ps with 254 slew misses, against -308.5 ps, -18.3 ps and 569 in
+`route-4`. The routed ECO's repair then met setup (+2.0 ps) and hold (+5.0 ps) at all three corners with 62 slew
+misses left. Its detailed route had not ended at landing.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | -66.3 ps, 13 endpoints missing, all into the snoop match stage | `route-3`, sign-off |
-| hold | met at every corner | -31.8 ps at FF on 445 endpoints (bank write data, scan-in), -15.0 ps at TT and -9.5 ps at SS at link and device-cache input registers | `route-3`, sign-off |
-| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew passes; the input hold misses above | `route-3`, sign-off |
-| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers, 0 antenna violations; sign-off drc and lvs pass | `route-3` |
-| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 497.0 ps and 168.0 ps at SS, 401.3 ps and 168.3 ps at FF (`tests/clock/insertion_skew.tcl`) | `route-3` |
-| clock slew | 60 ps at TT at clock pins (sign-off) | 75.1 ps on 18 of 18,794 pins | `route-3`, sign-off |
-| SLVT share | at most 35% of cells | 9.1% of 91,638 logic cells (`tests/vt/slvt_share.py`) | `route-3` |
-| outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% | `route-3` |
-| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | `route-3` |
-| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 3.15% VDD, 2.47% VSS at 114.1 mW | `route-3`, sign-off |
-| scan | eight chains by domain, shift through every chain | 7 x 2,677 to 2,678 flops on `clk`, 49 on `reg_clk`; every chain shifts (`tests/scan/scan_shift.py`) | `route-3` |
-| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-3` |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | -51.3 ps routed (worst at `u_request.picked_id`), +2.0 ps after the ECO's repair, before its reroute; sign-off of `route-4` without the ECO -308.5 ps | `route-5`, flow on extracted parasitics; `route-4`, sign-off |
+| hold | met at every corner | -4.8 ps routed, +5.0 ps after the ECO's repair at SS, TT and FF; sign-off of `route-4` without the ECO -18.3 ps at FF, -10.3 ps at TT | `route-5`, flow; `route-4`, sign-off |
+| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew passes (`clocks`) | `route-4`, sign-off |
+| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router violations, 0 antenna violations; sign-off drc last ran on `route-3` (pass), lvs passes on `route-4` | `route-5`, `route-4` |
+| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 376.7 ps and 64.8 ps at SS, 275.6 ps and 55.0 ps at FF (`tests/clock/insertion_skew.tcl`) | `route-4`, routed |
+| clock slew | 60 ps at TT at clock pins (sign-off) | sign-off `clocks` passes; own check 108.7 ps worst against 320 ps at every tree pin | `route-4`, routed |
+| SLVT share | at most 35% of cells | 10.7% of 90,125 logic cells (`tests/vt/slvt_share.py`) | `route-4` |
+| outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% | `route-3` (outline frozen) |
+| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | `route-4` |
+| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at 117 mW | `route-4`, sign-off `ir` |
+| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | `route-4` |
+| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-4` |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | bench |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 | bench `test=workload` |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | CI |
-| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 91,638 logic cells routed, 14 macros | `route-3` |
+| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 90,125 logic cells routed, 14 macros | `route-4` |
 
 The size is 60 to 100% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
@@ -60,7 +63,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, its parts side by side: lock, design, bench, coverage and mutants by `signoff`, the flow through global placement and scan stitching with its landing checks, `signoff --early` on the placed database, the floorplan and scan check, and the own checks on their bad inputs |
-| `make signoff` | the whole flow to GDS with the routed ECO (each stage reruns only when its sources change), the full `signoff` run, the project's own checks, then the hand-off views and their check; fails if any fails |
+| `make signoff` | the whole flow to GDS with the routed ECO (each stage reruns only when its sources change), then the full `signoff` run, the project's own checks and the hand-off views with their check side by side; fails if any fails |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to a stage |
 | `make eco` | the flow through the routed-design ECO stage (part of `make signoff`) |
 | `make views`, `make views-check` | the hand-off views from the final layout, and their check (part of `make signoff`) |
@@ -68,9 +71,10 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | `make own-checks` | the project's own checks on the final layout |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 
-The build writes to `build/`. A full `make signoff` from a clean checkout took about three and a half hours on 8
-threads for `route-3`; `route-4` reached a routed layout after about four and a half hours (detailed routing alone
-2 hours on a loaded machine).
+The build writes to `build/`. On 8 threads `route-5` took about 3.6 hours from synthesis to the end of detailed
+routing (global placement 32 minutes, the repair on the global route 36, detailed routing 1 hour 54 minutes),
+and its ECO's repair another 20 minutes. `make signoff` then runs `signoff`, the own checks and the views side by
+side.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
 ## Own checks
@@ -103,20 +107,24 @@ report, a review finding or a failing test, named in its commit message. The ben
 
 ## Not done yet
 
-- The timing, IR-drop (VDD), clock-slew and electrical misses of `route-3` (see `signoff/pending` and the record).
-  Run `route-4`'s routed ECO had not finished at landing, so it has no complete sign-off figure; its repair
-  after global route made a -308.5 ps setup miss that only the ECO clears.
-- Clock insertion and skew: the own check on `route-4`'s routed layout had not finished at landing, so the new
-  tree (`runs/cts-3.rst`) has no routed figure yet. The design review's findings
-  T4 (clone enables) and T5 (chains stitched before the tree) are open.
-- The routed-design ECO stage is in `make signoff` and retries its detailed route when the router stops with
-  DRT-1231; its repair ran on `route-4`, but its detailed route had not ended at landing.
-- The hand-off views and `make views-check` have run only on a tree-stage trial, not on a routed layout. There,
-  `sr_valid` and `wb_valid` missed the check by 6 to 11 ps, because their output buffers stand 120 and 136 um from
-  their pins.
+- A whole `make signoff` of the final commit, with its routed ECO, sign-off, own checks and views, has not run to
+  its end; `route-5` was still in its ECO at landing. The figures above come from `route-4`'s layout without the
+  ECO and from `route-5`'s flow reports, each named in the table.
+- Clock insertion misses by 26.7 ps at SS. The latest register sits behind a 30 ps balancing pad, because the
+  balance rests on placement estimates (`runs/route-4.rst`). The design review's findings T4 (clone enables)
+  and T5 (chains stitched before the tree) are open.
+- Slew: the routed ECO's repair leaves 62 slew misses on `route-5` (the worst at bank merge-data inputs and the
+  tag array's clock-gate SE pins), so `electrical` is expected to miss.
+- The ECO's incremental detailed route stopped with DRT-1231 on SE pins of untouched nets in `route-4`. The stage
+  now clears the named cells' nets once and then routes the whole block on its guides, which costs about as
+  long as the detailed route stage.
+- The hand-off views and `make views-check` have run only on a tree-stage trial, not on a routed layout; the
+  port buffers that made `sr_valid` and `wb_valid` miss there now stand at their pins.
 - Holding the tag array and snoop unit to the plan's middle column: a region of their registers alone was
   rejected (`runs/place-6.rst`); a region that also holds their compare logic was not tried.
-- CI takes about 48 to 56 minutes against the 20-minute aim; global placement alone takes about 33.
+- CI took 46 minutes on a clean clone of e5ee8d7 against the 20-minute aim; global placement alone takes about 32.
+- The duplicate check still pairs `flow/5_3_eco_route.tcl` with the antenna step of `flow/5_2_route.tcl`, and
+  `tests/mutant/snoop_banks.sv` with the wiring of the snoop unit in `rtl/rxe.sv`; both are left as they are.
 - One mutant survives (the snoop buffer gate's reset term). It changes only `sr_data` bytes that carry no meaning
   (no data response in flight), so no test can catch it; `make mutant-proof` proves the mutated unit equal at
   every port that carries meaning (`runs/mutant-1.rst`).
