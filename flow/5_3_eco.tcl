@@ -154,11 +154,11 @@ write_guides $build/5_3_eco.guide
 global_connect
 save_stage 5_3_eco_placed
 
-# Route in detail in a session of its own, and retry when the router finds a pin without access
-# The router can stop with DRT-1231 on a pin of a net whose wires were kept. On route-4's ECO it named one
-# scan flop's SE pin, and after that cell's nets were cleared, two other flops' SE pins, on nets that still had
-# their wires. The second attempt therefore clears the nets of the named cells, and a third takes every wire
-# off and routes the whole block again on the ECO's guides, as the detailed route stage does.
+# Route in detail in a session of its own, and route again in full when the router finds a pin without access
+# The router can stop with DRT-1231 on a pin of a net whose wires were kept. In route-4's ECO it named a scan
+# flop's SE pin, and once that cell's nets were cleared, two other SE pins on nets that had kept their wires; in
+# route-5's it named another SE pin on its first attempt. Clearing the named cells does not converge, so after a
+# first stop every wire is taken off and the block is routed again on the ECO's guides, as in detailed routing.
 proc route_session {attempt} {
   global build
   set log $build/logs/5_3_eco_route_$attempt.log
@@ -187,42 +187,19 @@ while {1} {
       }
     }
   }
-  if {![llength $pins] || $attempt >= 3} {
+  if {![llength $pins] || $attempt >= 2} {
     error "detailed route of the ECO failed (attempt $attempt), see $build/logs/5_3_eco_route_$attempt.log"
   }
   set cleared 0
-  if {$attempt == 2} {
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    progress "attempt 2 stopped on [llength [lsort -unique $pins]] pins: $cleared nets cleared for a full route"
-    save_stage 5_3_eco_placed
-    incr attempt
-    continue
-  }
-  foreach pin [lsort -unique $pins] {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, which is no instance pin"
-    }
-    progress "no access at $pin: rerouting the nets of [$inst getName]"
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
-  progress "attempt $attempt stopped on [llength [lsort -unique $pins]] pins, $cleared nets cleared"
+  progress "attempt 1 stopped on [llength [lsort -unique $pins]] pins ([lindex $pins 0]):\
+    $cleared nets cleared for a full route"
   save_stage 5_3_eco_placed
   incr attempt
 }

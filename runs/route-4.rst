@@ -81,9 +81,9 @@ nets cleared, the second attempt passed the spot and stopped on two other scan f
 (``bank[1].u_bank.held[0][20]`` and ``u_snoop.sr_data[98]``), whose nets had also kept their wires. The named pins
 are not on rerouted nets, so clearing them one cell at a time does not converge. The first round also read
 3,561 violations at 30% and 8,546 at 80% on a layout that had none, which points at the kept wires meeting the
-new and moved cells. The ECO stage now clears the named cells' nets once and then takes every wire off and routes
-the block on its guides (``flow/5_3_eco.tcl``). That full route of this database was started on 4 threads and is
-recorded below if it ended before landing.
+new and moved cells. A full route of this database on the ECO's guides was started on 4 threads and stopped
+unfinished, to free the machine. Run ``route-5``'s ECO stopped the same way on its first attempt, so the ECO stage
+now takes every wire off after a first stop and routes the block again on its guides (``flow/5_3_eco.tcl``).
 
 Final layout without the ECO
 ----------------------------

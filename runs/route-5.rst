@@ -65,4 +65,12 @@ Routed ECO
     flow: rerouting 688 nets
 
 The repair on extracted parasitics meets setup and hold at all three corners before its reroute, with 62 slew
-misses that ``repair_design`` left. Its detailed route had not ended at landing.
+misses that ``repair_design`` left. Its first detailed-route attempt stopped after pin access and four minutes of
+routing::
+
+    [ERROR DRT-1231] Pin u_tag_array.hold_bits\[88\]$_SDFF_PP0_/SE does not have access point
+
+That is the fourth such stop on an SE pin of a net that kept its wires (``route-4`` had three). The run's second
+attempt, with that flop's nets cleared, was still routing at landing, and the full route that would follow it
+takes about as long as detailed routing, so this run has no final layout. The ECO stage now routes in full after
+a first stop.

@@ -27,7 +27,8 @@ buffers now stand at their pins (`runs/place-7.rst`), and a second repair round 
 detours (`runs/repair-1.rst`): detailed routing ended with no violation and no antenna, and on extracted
 parasitics setup read -51.3 ps and hold -4.8 ps with 254 slew misses, against -308.5 ps, -18.3 ps and 569 in
 `route-4`. The routed ECO's repair then met setup (+2.0 ps) and hold (+5.0 ps) at all three corners with 62 slew
-misses left. Its detailed route had not ended at landing.
+misses left. Its detailed route stopped on a pin without access (DRT-1231), and the full reroute that follows
+had not run at landing.
 
 ## Targets and results
 
@@ -115,9 +116,10 @@ report, a review finding or a failing test, named in its commit message. The ben
   and T5 (chains stitched before the tree) are open.
 - Slew: the routed ECO's repair leaves 62 slew misses on `route-5` (the worst at bank merge-data inputs and the
   tag array's clock-gate SE pins), so `electrical` is expected to miss.
-- The ECO's incremental detailed route stopped with DRT-1231 on SE pins of untouched nets in `route-4`. The stage
-  now clears the named cells' nets once and then routes the whole block on its guides, which costs about as
-  long as the detailed route stage.
+- The ECO's incremental detailed route stopped with DRT-1231 on SE pins of nets that kept their wires, three times
+  in `route-4` and once in `route-5`; the cause inside the router was not found. The stage now routes the whole
+  block again on its guides after a first stop, which costs about as long as detailed routing (about two hours),
+  so a whole `make signoff` takes about eight hours on 8 threads.
 - The hand-off views and `make views-check` have run only on a tree-stage trial, not on a routed layout; the
   port buffers that made `sr_valid` and `wb_valid` miss there now stand at their pins.
 - Holding the tag array and snoop unit to the plan's middle column: a region of their registers alone was
