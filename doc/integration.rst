@@ -425,17 +425,17 @@ Note the following limits of the models when you time the top with them:
 
 * An output arc takes the wire between the port's buffer and its pin from the
   block's own parasitics at no external load. Where that wire is long, the
-  delay that your load adds across it is missed. On the same database the
-  buffers of ``sr_valid`` and ``wb_valid`` stood about 120 and 136 um from
-  their pins and drove 21 to 24 fF of wire. For them the late model was 6.5 to
-  11.3 ps optimistic and the early model 6.1 to 11.2 ps pessimistic. The flow
-  now places every port buffer beside its pin (run ``place-7``: within 3.4 um
-  at detailed placement), and the models of a routed layout built that way
-  have not yet been checked.
+  delay that your load adds across it is missed. On the routed layout of run
+  ``route-4`` the buffers of ``sr_valid`` and ``wb_valid`` stood about 120
+  and 136 um from their pins, and for them the late model was 4.3 to 6.7 ps
+  optimistic and the early model 4.4 to 7.2 ps pessimistic at SS and FF. The
+  flow now places every port buffer beside its pin (run ``place-7``: within
+  3.4 um at detailed placement), and the models of a routed layout built that
+  way have not yet been checked.
 * The early model's output slews are those of the late paths, so the gates
   that you connect to an output see the late slew in a hold check.
 * Setup and hold of inputs, and the late and early clock-to-output of outputs
-  whose buffer sits at the pin, agreed with flat timing within 0.41 ps there.
+  whose buffer sits at the pin, agreed with flat timing within 0.75 ps there.
 
 The kit has one set of extraction rules, so the three SPEF files are the same
 extraction, named for the corner at which you read them. The constraint files
@@ -484,8 +484,9 @@ The block is not signed off. The checks that still fail are listed in
    * - clock insertion
      - 376.7 ps at SS against 350 ps (skew 64.8 ps passes)
    * - views
-     - the models of a routed layout have not yet been checked against flat
-       timing
+     - on the routed layout of ``route-4`` the models agree with flat timing
+       within 0.75 ps except ``sr_valid`` and ``wb_valid`` (4.3 to 7.2 ps),
+       whose output buffers the flow now places at their pins
 
 The clock slew, the clock checks of sign-off and the static IR drop pass on
 the routed layout of ``route-4``.

@@ -183,8 +183,18 @@ The total power behind it is 117 mW at TT. The check's per-instance table sums t
 macros' own Liberty gives 57.3 mW, the clock tree and its gates 15.1 mW, the registers 7.4 mW and the rest of the
 logic 5.5 mW. The remaining 32 mW are the specification's per-macro additions, which sign-off puts on the macros.
 
+Views on the routed layout
+--------------------------
+
+``make views-check`` was run on the same layout after landing (3 sessions side by side). All 15 views were
+written, the LEF and the six Liberty models match the RTL's 50 ports (1,218 bits), and 44 port paths were compared
+with flat timing at SS and FF. Every one agreed within 0.75 ps except the clock-to-output arcs of ``sr_valid`` and
+``wb_valid``, 4.3 to 7.2 ps off in both models at both corners, so the check fails with 8 problems. Their output
+buffers are the ones that stood about 120 and 136 um from their pins, which the flow now places beside them
+(``place-7``); a routed layout built that way has not yet been checked.
+
 The setup miss without the ECO is the one that the repair after global route created (the record's first
 table), and the slew misses sit on the same kind of net; the ECO's repair clears the setup miss on extracted
 parasitics.
 
-Not run: the final views and the views check on a routed layout, and a complete sign-off run of this commit.
+Not run: a complete sign-off run of this commit.

@@ -120,8 +120,9 @@ report, a review finding or a failing test, named in its commit message. The ben
   in `route-4` and once in `route-5`; the cause inside the router was not found. The stage now routes the whole
   block again on its guides after a first stop, which costs about as long as detailed routing (about two hours),
   so a whole `make signoff` takes about eight hours on 8 threads.
-- The hand-off views and `make views-check` have run only on a tree-stage trial, not on a routed layout; the
-  port buffers that made `sr_valid` and `wb_valid` miss there now stand at their pins.
+- `make views-check` on `route-4`'s routed layout (without the ECO) fails only on the clock-to-output arcs of
+  `sr_valid` and `wb_valid` (4.3 to 7.2 ps against 3 ps), whose output buffers stood far from their pins. The
+  flow now places every port buffer at its pin; no routed layout built that way has been checked yet.
 - Holding the tag array and snoop unit to the plan's middle column: a region of their registers alone was
   rejected (`runs/place-6.rst`); a region that also holds their compare logic was not tried.
 - CI took 46 minutes on a clean clone of e5ee8d7 against the 20-minute aim; global placement alone takes about 32.
