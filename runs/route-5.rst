@@ -71,6 +71,7 @@ routing::
     [ERROR DRT-1231] Pin u_tag_array.hold_bits\[88\]$_SDFF_PP0_/SE does not have access point
 
 That is the fourth such stop on an SE pin of a net that kept its wires (``route-4`` had three). The run's second
-attempt, with that flop's nets cleared, was still routing at landing, and the full route that would follow it
-takes about as long as detailed routing, so this run has no final layout. The ECO stage now routes in full after
+attempt, with that flop's nets cleared, was stopped during pin access to free the machine for the views check
+and CI, since the full route that would follow it takes about as long as detailed routing and could not end
+before landing. This run has no final layout. The ECO stage now routes in full after
 a first stop.
