@@ -113,7 +113,7 @@ something.
      - 234.9 x 187.9
    * - ``route-5``
      - final flow: port buffers at their pins, two repair rounds after global route
-     - routed ECO (its detailed route unfinished at landing)
+     - routed ECO (its detailed route stopped on DRT-1231; the retry was stopped unfinished)
      - +57.3 place, -152.3 groute, -10.7 groute after two rounds, -51.3 extracted, +2.0 after the ECO's repair
      - -10.7 groute after repair, -386.0 extracted
      - -4.8 extracted, +5.0 after the ECO's repair
