@@ -74,6 +74,11 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-$flow(MAX_ROUTING_LAYER) 0.10
 global_route -start_incremental
 
+# Trim the clock tree's delay pads on the extracted wires
+source $::env(RXE_ROOT)/flow/clock_trim.tcl
+progress "took out [trim_clock_pads 4] clock delay pads"
+report_eco_timing "after the clock trim"
+
 # Repair slew and capacitance with the test pins free
 # Global routing repaired with scan_en under case analysis, so its net into the clock gates was never buffered.
 # repair_design runs with no parasitics source, which keeps the extracted values and warns EST-0027. With the
