@@ -117,8 +117,58 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved
+# Find kept wires that were split over their own pin
+# The router splits a wire at the edges of its routing windows and stores each piece with an unextended end on
+# the gcell line. In the incremental route, a window whose edge falls on that line takes the pin from such an
+# end, and when every access point of the pin lies across the edge, detailed_route stops with DRT-1231. This
+# hits the long M2 SE pin of the SDFH scan flops, so those nets are routed again with the touched ones.
+set grid_x {}
+foreach x [[$block getGCellGrid] getGridX] {
+  dict set grid_x $x 1
+}
+set grid_y {}
+foreach y [[$block getGCellGrid] getGridY] {
+  dict set grid_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+proc wire_split_on_pin {net} {
+  global grid_x grid_y decoder
+  set points {}
+  set ends {}
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      dict incr points "[$decoder getLayer] [$decoder getPoint]"
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      set point [list [$decoder getLayer] $x $y]
+      dict incr points $point
+      if {$extension == 0 && ([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
+        lappend ends $point
+      }
+    }
+  }
+  foreach point $ends {
+    lassign $point layer x y
+    if {[dict get $points $point] < 2} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      foreach geometry [$term getGeometries] {
+        lassign $geometry pin_layer rect
+        if {$pin_layer eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+            && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Take the wires off every net whose pins changed or moved, and off the split ones
 set touched {}
+set split_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -135,7 +185,12 @@ foreach net [$block getNets] {
   }
   if {$changed} {
     lappend touched $net
+  } elseif {[$net getWire] ne "NULL" && [wire_split_on_pin $net]} {
+    lappend split_nets $net
   }
+}
+if {[llength $touched]} {
+  lappend touched {*}$split_nets
 }
 foreach net $touched {
   set wire [$net getWire]
@@ -149,7 +204,7 @@ if {![llength $touched]} {
   save_stage 5_3_eco
   exit
 }
-progress "rerouting [llength $touched] nets"
+progress "rerouting [llength $touched] nets, [llength $split_nets] of them for a wire split on their own pin"
 
 # Route the touched nets globally
 # Congestion is allowed because only the touched nets are routed globally. Otherwise every net through a
@@ -160,10 +215,8 @@ global_connect
 save_stage 5_3_eco_placed
 
 # Route in detail in a session of its own, and route again in full when the router finds a pin without access
-# The router can stop with DRT-1231 on a pin of a net whose wires were kept. In route-4's ECO it named a scan
-# flop's SE pin, and once that cell's nets were cleared, two other SE pins on nets that had kept their wires; in
-# route-5's it named another SE pin on its first attempt. Clearing the named cells does not converge, so after a
-# first stop every wire is taken off and the block is routed again on the ECO's guides, as in detailed routing.
+# A stop on DRT-1231 that the split-wire search above does not foresee takes every wire off, and the block is
+# routed again on the ECO's guides, as in detailed routing.
 proc route_session {attempt} {
   global build
   set log $build/logs/5_3_eco_route_$attempt.log
