@@ -23,13 +23,15 @@ FLOW_COMMON = $(RXE_ROOT)/flow/common.tcl
 # Content stamps
 # A stage reruns when the content of its own sources changes, not their dates, since every checkout gives the
 # files new dates. Each stamp is rewritten only when the hash of its sources differs.
+# The hash goes to a file named by the shell's process id, since make signoff runs several makes side by side
+# that check the same stamps.
 STAMPS = $(FLOW_BUILD)/stamps
 stamp = $(STAMPS)/$(1).sha
 define stamp_rule
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@(echo "$(POT_ENTRIES)"; cat $(2)) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: sources of $(1) changed"; fi
+	@new=$$@.new.$$$$$$$$; (echo "$(POT_ENTRIES)"; cat $(2)) | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv -f $$$$new $$@; echo "flow: sources of $(1) changed"; fi
 endef
 .PHONY: FORCE
 

@@ -142,3 +142,5 @@ Records
 - ``place-7.rst``: port buffers beside their pins
 - ``repair-1.rst``: a second repair round after global route
 - ``route-5.rst``: port buffers at their pins, two repair rounds, the routed ECO
+- ``cts-4.rst``: where the routed insertion goes, and a pad trim on extracted wires
+- ``eco-1.rst``: the ECO's detailed route and DRT-1231
