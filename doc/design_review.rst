@@ -144,7 +144,8 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        565 ps and 192 ps at the slow corner, both over; run ``cts-2``
        replaced the stock tree by the project's own (see T1 to T8); run
        ``route-4`` built the wide trunk balanced by delay (``cts-3``) and
-       measured 376.7 ps and 64.8 ps routed at SS
+       measured 376.7 ps and 64.8 ps routed at SS; run ``route-6`` trimmed the
+       pads on extracted wires (``cts-4``) and measured 357.2 ps and 55.9 ps
    * - R14
      - With a quarter of snoops hitting granted lines, ``sr_`` needs 1.25
        beats a cycle at one snoop a cycle.
@@ -254,9 +255,11 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        (M5) rule with double spacing. On all four upper levels the global
        router dropped the rule to clear overflow, so it is kept to six nets.
        The budget is derived in the plan (Clocks).
-     - own insertion and skew check on the routed layout of run ``route-4``
-       (``runs/route-4.rst``): insertion 376.7 ps at SS against 350, skew
-       64.8 ps; open on insertion
+     - own insertion and skew check on the routed layouts of runs
+       ``route-4`` (376.7 ps at SS) and ``route-6`` (357.2 ps at SS, after the
+       ECO's pad trim, ``runs/cts-4.rst``), against 350; open on insertion.
+       The kit's extraction rules give the wide rule the thin wire's
+       resistance, so its width is not credited
    * - T2
      - The tree balances its branches by count, not by delay. The registers
        by the pin clock latest because the root stands 200 um away at the
@@ -267,10 +270,11 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        by the buffer delays that all of its leaves lack against the latest
        leaf. Leaf spread on placement parasitics fell from 62 to 36 ps.
        Small clones are not merged, since the 20 um span keeps them apart.
-     - own insertion and skew check: skew 64.8 ps at SS and 55.0 ps at FF on
-       the routed layout of run ``route-4``, within 80 ps. The latest pin
-       sits behind a 30 ps pad, because the balance rests on placement
-       estimates
+     - own insertion and skew check: skew 55.9 ps at SS and 48.2 ps at FF on
+       the routed layout of run ``route-6``, within 80 ps. Balancing on
+       placement estimates put padded leaves up to 20 ps past the latest
+       unpadded one once routed; the ECO now takes those pads out on the
+       extracted wires (``runs/cts-4.rst``)
    * - T3
      - The link input registers clock latest, so inputs miss hold at FF
        (``st_addr`` into ``u_store_in``) and port skew misses.
@@ -304,7 +308,8 @@ finding stays open until its cover exists and passes, or is listed as a miss.
      - Five quartering levels leave about four leaves under each lowest
        node (30 fF and 28 ps of slew at SS on placement parasitics).
      - sign-off clocks passes on the routed layout of run ``route-4``, and
-       the own clock-slew check gives 108.7 ps worst against 320 ps
+       the own clock-slew check gives 107.4 ps worst against 320 ps on that
+       of ``route-6``
    * - T7
      - 960 ``ICGx8DC`` gates load the tree with 5.7 pF of clock pins, about
        2.3 mW more than the 131 original gates, and most clones drive ten

@@ -109,7 +109,7 @@ and is asynchronous to ``clk``, so the two need no balancing.
 
 The block's own tree carries ``clk`` from the pin to its registers and macros.
 Its insertion delay and skew were measured from the corner pin on the routed
-layout of run ``route-4`` (without its ECO, whose tree is the same):
+layout of run ``route-6``:
 
 .. list-table::
    :header-rows: 1
@@ -120,15 +120,15 @@ layout of run ``route-4`` (without its ECO, whose tree is the same):
      - skew (ps)
      - limit
    * - SS
-     - 376.7
-     - 64.8
+     - 357.2
+     - 55.9
      - 350 ps insertion, 80 ps skew
    * - FF
-     - 275.6
-     - 55.0
+     - 259.8
+     - 48.2
      - 350 ps insertion, 80 ps skew
 
-The skew is within its limit. The insertion at SS is 26.7 ps over, so you must
+The skew is within its limit. The insertion at SS is 7.2 ps over, so you must
 allow for it when you tune the spine. The timing models carry the tree as the
 clock pin's minimum and maximum clock-tree path, and every arc in them already
 includes it.
@@ -472,21 +472,23 @@ The block is not signed off. The checks that still fail are listed in
    * - item
      - state
    * - setup
-     - -308.5 ps at SS on the final layout of run ``route-4`` without its ECO.
-       In run ``route-5`` the routed layout read -51.3 ps and the ECO's repair
-       +2.0 ps before its reroute, which had not ended.
+     - -57.1 ps at SS on 11 endpoints on the final layout of run ``route-6``,
+       whose ECO repaired once on the parasitics of the nets before it
    * - hold
-     - -18.3 ps at FF and -10.3 ps at TT on ``route-4`` without its ECO, +5.0
-       ps at all three corners after the ECO's repair in ``route-5``
+     - -6.2 ps at FF on 16 endpoints on ``route-6``
    * - electrical
-     - 566 pins over the 320 ps slew limit at SS on ``route-4`` without its
-       ECO, 62 left after the ECO's repair in ``route-5``
+     - 89 pins over the 320 ps slew limit at SS on ``route-6``
+   * - clocks
+     - clock-pin slew at TT 66.0 ps on 11 register pins of ``route-6``,
+       against 60 ps
+   * - routing and drc
+     - on ``route-6``, 67 spacing misses beside the wide-rule clock nets that
+       the ECO rerouted, and 2 V1 markers
    * - clock insertion
-     - 376.7 ps at SS against 350 ps (skew 64.8 ps passes)
-   * - views
-     - on the routed layout of ``route-4`` the models agree with flat timing
-       within 0.75 ps except ``sr_valid`` and ``wb_valid`` (4.3 to 7.2 ps),
-       whose output buffers the flow now places at their pins
+     - 357.2 ps at SS against 350 ps (skew 55.9 ps passes)
 
-The clock slew, the clock checks of sign-off and the static IR drop pass on
-the routed layout of ``route-4``.
+The views of ``route-6`` pass their check: pins agree and 44 port paths of
+the models lie within 0.38 ps of flat timing at SS and FF.
+
+Sign-off's static IR drop passes on the routed layout of ``route-6`` and
+``route-4``, and the own clock-slew check passes on both.

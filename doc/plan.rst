@@ -148,7 +148,7 @@ the tree near the centre of the register mass, about 200 um from the pin.
 The tree builder balances gated branches only when it builds the whole tree,
 and it does so with chains of delay buffers ahead of the free registers, about
 140 ps at the slow corner on this block (runs ``cts-1`` and ``cts-2``). The
-flow therefore builds the ``clk`` tree itself, in five steps.
+flow therefore builds the ``clk`` tree itself, in six steps.
 
 #. Each clock gate is split into clones that share its enable and test enable,
    so that every gate drives at most 40 registers within 20 um, and the free
@@ -164,11 +164,16 @@ flow therefore builds the ``clk`` tree itself, in five steps.
 #. One ``BUFx24`` at the corner drives the trunk to the root. The trunk and the
    nets of the root and of the level below it take a non-default rule of 0.12
    um on M5 and 0.16 um on M6 and M7 with double spacing. Those widths are the
-   first steps of the layers' width tables above the minimum, and they cut the
-   wire's resistance about five times.
+   first steps of the layers' width tables above the minimum. The kit's
+   extraction rules hold one width for each layer, so the extracted wire keeps
+   the thin wire's resistance (about 19 ohm/um on M5 and 12 on M6), and the
+   rule is credited only with its spacing.
 #. The leaves are then balanced by measured delay. The latest leaf sets the
    target, and each round delays every subtree by the ``BUFx2`` delays that all
    of its leaves lack, measured again on the placement after each round.
+#. The routed ECO times the tree again on the extracted wires and takes out
+   each pad whose subtree holds a leaf later than the latest leaf without a
+   pad, as long as no leaf below it becomes the earliest of the tree.
 
 The insertion budget at the slow corner follows from the stages. The pin and
 the trunk take about 45 ps (one repeater, 200 um of wide wire), the five

@@ -121,6 +121,16 @@ something.
      - 0 router violations, 0 antenna violations
      - 79,561 after synthesis
      - 234.9 x 187.9
+   * - ``route-6``
+     - commit 36444f8 from ``route-5``'s detailed route: pad trim and split-wire fix in the ECO
+     - GDS and a whole sign-off run (recorded, ``SIGNOFF FAIL``)
+     - -51.3 extracted, +2.4 after the ECO's repair, -40.5 extracted in the flow, -57.1 sign-off
+     - -295.8 extracted in the flow
+     - -6.2 (sign-off, FF)
+     - 0
+     - 0 router markers; sign-off routing 67 spacing misses, drc 2 markers, lvs passed
+     - 79,561 after synthesis, 91,185 logic cells routed
+     - 234.9 x 187.9
 
 Records
 -------
@@ -144,3 +154,4 @@ Records
 - ``route-5.rst``: port buffers at their pins, two repair rounds, the routed ECO
 - ``cts-4.rst``: where the routed insertion goes, and a pad trim on extracted wires
 - ``eco-1.rst``: the ECO's detailed route and DRT-1231
+- ``route-6.rst``: the pad trim and the split-wire fix in the ECO, first whole sign-off of the current flow

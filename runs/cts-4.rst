@@ -1,5 +1,5 @@
 cts-4: where the routed insertion goes, and a pad trim on extracted wires
-========================================================================
+=========================================================================
 
 Run ``route-4`` measured 376.7 ps of insertion at SS on its routed layout, against 350. The latest register sat
 behind a 30 ps delay pad that balancing had put in front of its gate. These trials read the routed layouts of
@@ -80,4 +80,17 @@ more than 60 um (L1) or 100 um (L2) apart, among them the node above the latest 
 unpadded placement estimate from 383.2 to 378.3 ps and the balanced leaves from 359.1-395.3 to 355.1-389.6 ps;
 that trial was stopped during global route, so it has no routed figure, and the tree stage is unchanged.
 
-The routed insertion with the trim is that of run ``route-6``.
+In run ``route-6`` the ECO took out the same 209 pads, and the project's check on the final layout read 357.2 ps
+of insertion and 55.9 ps of skew at SS (259.8 and 48.2 ps at FF), against 376.7 and 64.8 ps in ``route-4``. The
+trim's own estimate had been 340.5 ps. The 16.7 ps between them came with the reroute of the merged nets. The
+latest register, ``u_tag_array.entry[26].line[16]``, sits under ``clkbuf_L1_187``, whose net had a pad taken off
+one of its five sinks; rerouted by the ECO, that net grew from 8.9 fF and 1,125 ohm to 16.7 fF and 2,757 ohm, and
+its other sinks came later with it::
+
+    clkbuf_L1_187/Y      BUFx24    5 sinks   24.7 fF     29.6    275.4
+    clkpad_392/Y         BUFx2     1 sink     5.9 fF     50.7    326.1
+    u_tag_array.gate[26].u_gate.u_icg_clone_2/GCLK       26.7    352.8
+    u_tag_array.entry[26].line[16]$_DFF_P_/CLK            4.4    357.2
+
+The insertion is still 7.2 ps over. Trimming again on the extracted wires after the ECO's reroute, with a second
+detailed route of the few nets it touches, was not tried.
