@@ -114,3 +114,38 @@ Two changes follow from these figures and were not run through a whole stage at 
 whose input net has no wide rule, and running the ECO a second time on its own extracted output. The second was
 tried by hand: the ECO stage was run again in a scratch folder on this run's ECO database, and its figures are
 below.
+
+The second round (the same ``flow/5_3_eco.tcl`` at commit a5c6173, 10 threads, on a copy of this run's ECO
+database in a scratch folder, then ``flow/6_1_final.tcl``) took out 37 more pads (leaves from 304.9-357.2 to
+296.0-341.8 ps on its estimate), added 339 cells and rerouted 780 nets, none of them split over its own pin, in
+46 minutes with 0 markers and 0 antenna violations. It was judged by the project's insertion check and by
+``signoff run --only slack,electrical,clocks,routing`` (``SIGNOFF PARTIAL``); drc, lvs and the rest were not run
+on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-6``
+     - second ECO round (scratch)
+   * - setup WNS at SS, flow / sign-off (ps)
+     - -40.5 / -57.1 (11 endpoints)
+     - -16.9 / -36.5 (22 endpoints, ``sr_ready`` to ``u_tag_array.hold_bits[94]``)
+   * - hold WNS, flow / sign-off (ps)
+     - -7.6 / -6.2 at FF
+     - +1.7 / met at every corner
+   * - slew misses at SS (sign-off)
+     - 89
+     - 44 (worst 391 ps at ``_073932_/A``, then tag-array clock-gate SE pins)
+   * - clock insertion, skew at SS (ps)
+     - 357.2, 55.9
+     - 346.0, 43.1 (pass; 252.4 and 40.4 at FF)
+   * - clock-pin slew at TT over 60 ps
+     - 11 pins, 66.0 ps
+     - 11 pins, 66.0 ps
+   * - spacing misses beside the wide-rule clock nets
+     - 67
+     - 79
+
+A second round therefore meets the insertion limit and hold, and halves setup and slew, while the spacing misses
+grow with each reroute of the wide-rule nets. The flow still runs one round.

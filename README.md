@@ -24,7 +24,8 @@ ECO's repair ran on the parasitics of the nets before it, so the reroute left -4
 the extracted layout. Sign-off of that layout gives SIGNOFF FAIL: besides slack and electrical, `routing` finds 67
 spacing misses beside the wide-rule clock nets that the ECO rerouted, `drc` two V1 markers, and `clocks` 11
 register pins at 66.0 ps of clock slew at TT against 60. Each is listed with its cause in `signoff/pending` and
-`runs/route-6.rst`. The ECO run once more on that layout, in a scratch folder, is in the same record.
+`runs/route-6.rst`. The ECO run once more on that layout, in a scratch folder, met the insertion limit (346.0 ps)
+and hold, with setup at -36.5 ps and 44 slew misses; that round is not part of the flow yet (same record).
 
 ## Targets and results
 
