@@ -1,10 +1,15 @@
 # Timing ECO on the routed design
+# One round reads the routed layout, repairs on its extracted wires and routes the changes incrementally. The
+# flow runs two rounds: flow/5_4_eco.tcl sets eco_input and eco_output and sources this file.
 
 source $::env(RXE_ROOT)/flow/common.tcl
+if {![info exists eco_input]} {
+  set eco_input 5_2_route
+  set eco_output 5_3_eco
+}
 set flow_corners {slow typical fast}
 set ::clock_tree_built 1
-set block_name 5_2_route
-load_stage $block_name
+load_stage $eco_input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
@@ -27,10 +32,10 @@ proc report_eco_timing {label} {
 # Extract the routed wires in a separate session
 # Extraction rewrites the wires it reads, and the router then finds tens of thousands of markers in every
 # square of the layout, so the database that gets rerouted must never be extracted.
-set spef $build/5_3_eco_routed.spef
-set extract_script $build/5_3_eco_extract.tcl
+set spef $build/${eco_output}_routed.spef
+set extract_script $build/${eco_output}_extract.tcl
 set file [open $extract_script w]
-puts $file "read_db $build/$block_name.odb"
+puts $file "read_db $build/$eco_input.odb"
 puts $file "define_process_corner -ext_model_index 0 X"
 puts $file "extract_parasitics -ext_model_file $build/platform/asap7/rcx_patterns.rules"
 puts $file "write_spef $spef"
@@ -39,9 +44,9 @@ exec openroad -no_init -threads [ord::thread_count] -exit $extract_script >@ std
 read_spef -corner slow $spef
 read_spef -corner typical $spef
 read_spef -corner fast $spef
-report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_setup_before.rpt
-report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 -format end > $reports/eco_hold_before.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_slew_before.rpt
+report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -format end > $reports/${eco_output}_setup_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 -format end > $reports/${eco_output}_hold_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_output}_slew_before.rpt
 report_eco_timing "routed, extracted"
 
 # Record every cell and the pins of every net
@@ -68,6 +73,10 @@ foreach net [$block getNets] {
 set cells_before [llength [$block getInsts]]
 
 # Route with the layers and adjustments of global routing
+# The repair reads no parasitics source: a net that it makes or changes keeps the extracted parasitics of the
+# net before it, and EST-0027 warns of that. Global routing as the source stopped repair_design with RSZ-0074,
+# since the routes that the global router takes from the database's guides miss pins of routed nets, and it did
+# so after a new global route too. The second round repairs on extracted wires of the first round's changes.
 set_routing_layers -signal $flow(MIN_ROUTING_LAYER)-$flow(MAX_ROUTING_LAYER) \
   -clock $flow(MIN_CLK_ROUTING_LAYER)-$flow(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M4 0.25
@@ -77,12 +86,12 @@ global_route -start_incremental
 # Trim the clock tree's delay pads on the extracted wires
 source $::env(RXE_ROOT)/flow/clock_trim.tcl
 progress "took out [trim_clock_pads 4] clock delay pads"
+progress "split [split_slow_clock_leaves 64.0] clock leaves"
 report_eco_timing "after the clock trim"
 
 # Repair slew and capacitance with the test pins free
 # Global routing repaired with scan_en under case analysis, so its net into the clock gates was never buffered.
-# repair_design runs with no parasitics source, which keeps the extracted values and warns EST-0027. With the
-# source set to detailed_routing it stops with RSZ-0074 on routed nets whose guides miss their pins.
+# With detailed_routing as the parasitics source it stops with RSZ-0074 as well.
 unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
@@ -166,6 +175,94 @@ proc wire_split_on_pin {net} {
   return 0
 }
 
+# Restate the wide-rule clock wires for the router
+# The router writes a wide wire of a non-default rule back to the database as a path whose width the rule
+# gives. Read back from the database, such a path keeps its width but not the rule's double spacing in the
+# router's check: on route-6's final layout the check found none of the 67 spacing misses that sign-off found
+# beside clknet_clkbuf_L5_167 and the L4 nets, which the ECO's incremental route had put there. The DEF that
+# sign-off's routing check reads holds a rectangle of each wide path's shape besides the path, and with those
+# rectangles on clknet_clkbuf_L5_167 alone the router's check found them. So before the incremental route every wide path of a rule's net gets
+# that rectangle, through DEF, and the route keeps new wires at the rule's spacing. The shapes do not change.
+proc restate_rule_wires {prefix} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set names [$net getName] $net
+    }
+  }
+  write_def $prefix.def
+  set in [open $prefix.def]
+  set out [open ${prefix}_rule.def w]
+  set found 0
+  set rectangles 0
+  set section ""
+  set copy 0
+  set stanzas {}
+  set segment {^\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) (\d+) \) \( (\*|-?\d+) (\*|-?\d+) (\d+) \)\s*;?$}
+  while {[gets $in line] >= 0} {
+    if {$section eq ""} {
+      if {[regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS) } $line]} {
+        puts $out $line
+      } elseif {[regexp {^NETS } $line]} {
+        set section nets
+      }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set copy [dict exists $names $name]
+      set extra {}
+      if {$copy} {
+        incr found
+      }
+    }
+    if {!$copy} {
+      continue
+    }
+    if {[regexp $segment $line -> layer x1 y1 half x2 y2 -]} {
+      if {$x2 eq "*"} {
+        set x2 $x1
+      }
+      if {$y2 eq "*"} {
+        set y2 $y1
+      }
+      set x [expr {min($x1, $x2)}]
+      set y [expr {min($y1, $y2)}]
+      lappend extra "      NEW $layer ( $x $y ) RECT ( -$half -$half [expr {abs($x2 - $x1) + $half}]\
+        [expr {abs($y2 - $y1) + $half}] )"
+    }
+    if {[regexp {^(.*\S)\s*;\s*$} $line -> body]} {
+      lappend stanzas $body {*}$extra "      ;"
+      incr rectangles [llength $extra]
+      set copy 0
+    } else {
+      lappend stanzas $line
+    }
+  }
+  close $in
+  if {$found != [dict size $names]} {
+    error "found $found of [dict size $names] wide-rule nets in $prefix.def"
+  }
+  puts $out "NETS $found ;"
+  puts $out [join $stanzas \n]
+  puts $out "END NETS\nEND DESIGN"
+  close $out
+  dict for {name net} $names {
+    odb::dbWire_destroy [$net getWire]
+  }
+  read_def -floorplan_initialize ${prefix}_rule.def
+  foreach name [dict keys $names] {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "$name has no wire after reading ${prefix}_rule.def"
+    }
+  }
+  file delete $prefix.def
+  progress "restated the wires of [dict size $names] non-default-rule nets with $rectangles rectangles"
+}
+
 # Take the wires off every net whose pins changed or moved, and off the split ones
 set touched {}
 set split_nets {}
@@ -201,7 +298,7 @@ foreach net $touched {
 if {![llength $touched]} {
   progress "the repair changed no net, so the routed wires stand"
   global_connect
-  save_stage 5_3_eco
+  save_stage $eco_output
   exit
 }
 progress "rerouting [llength $touched] nets, [llength $split_nets] of them for a wire split on their own pin"
@@ -209,17 +306,19 @@ progress "rerouting [llength $touched] nets, [llength $split_nets] of them for a
 # Route the touched nets globally
 # Congestion is allowed because only the touched nets are routed globally. Otherwise every net through a
 # crowded cell is pulled in and its guides are marked congested, which stops the detailed router.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-write_guides $build/5_3_eco.guide
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_output}_congestion.rpt
+write_guides $build/$eco_output.guide
 global_connect
-save_stage 5_3_eco_placed
+restate_rule_wires $build/${eco_output}_wires
+save_stage ${eco_output}_placed
 
 # Route in detail in a session of its own, and route again in full when the router finds a pin without access
 # A stop on DRT-1231 that the split-wire search above does not foresee takes every wire off, and the block is
 # routed again on the ECO's guides, as in detailed routing.
 proc route_session {attempt} {
-  global build
-  set log $build/logs/5_3_eco_route_$attempt.log
+  global build eco_output
+  set ::env(ECO_STAGE) $eco_output
+  set log $build/logs/${eco_output}_route_$attempt.log
   set status [catch {exec openroad -no_init -threads [ord::thread_count] -exit \
     $::env(RXE_ROOT)/flow/5_3_eco_route.tcl > $log 2>@1} message]
   set lines [split [read [set file [open $log]]] "\n"]
@@ -246,7 +345,7 @@ while {1} {
     }
   }
   if {![llength $pins] || $attempt >= 2} {
-    error "detailed route of the ECO failed (attempt $attempt), see $build/logs/5_3_eco_route_$attempt.log"
+    error "detailed route of the ECO failed (attempt $attempt), see $build/logs/${eco_output}_route_$attempt.log"
   }
   set cleared 0
   foreach net [$block getNets] {
@@ -258,7 +357,7 @@ while {1} {
   }
   progress "attempt 1 stopped on [llength [lsort -unique $pins]] pins ([lindex $pins 0]):\
     $cleared nets cleared for a full route"
-  save_stage 5_3_eco_placed
+  save_stage ${eco_output}_placed
   incr attempt
 }
 progress "ECO routed in $attempt attempts"

@@ -157,3 +157,68 @@ proc trim_clock_pads {rounds} {
   }
   return $total
 }
+
+# Split the clock leaves whose register pins see a slow edge
+# Sign-off limits the slew at register clock pins to 60 ps at the typical corner. On route-6's final layout the
+# 38 registers behind u_writeback.copy[0].beat[0].u_beat_gate.u_icg_clone_28, an ICGx8DC with 13.7 fF of wire,
+# read 66.0 ps there and 73.8 ps at the slow corner, and no other leaf passed 59.6 ps at the slow corner. A leaf
+# whose worst pin passes the limit given at the slow corner gets a copy of its cell, with the same inputs, which
+# takes the sinks beyond the median along the wider side of their spread and stands at their centre. The repair
+# legalizes the copy with the other new cells.
+proc split_slow_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[is_clock_leaf $inst] && [[clock_output $inst] getNet] ne "NULL"} {
+      lappend leaves $inst
+    }
+  }
+  set split 0
+  foreach inst $leaves {
+    set output [clock_output $inst]
+    set net [$output getNet]
+    set sinks {}
+    set worst 0.0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lassign [[$term getInst] getLocation] x y
+        lappend sinks [list $term $x $y]
+      }
+    }
+    if {$worst <= $limit || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moved {
+      lassign $sink term x y
+      $term disconnect
+      $term connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    progress [format "split %s: %.1f ps at SS on %d pins, %d moved to its copy" [$inst getName] $worst \
+      [llength $sinks] [llength $moved]]
+    incr split
+  }
+  return $split
+}

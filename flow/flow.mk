@@ -129,16 +129,20 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/settings.tc
 
 route: $(FLOW_BUILD)/5_2_route.odb
 
-# Timing ECO on the routed design, with its detailed route in sessions of its own
+# Timing ECO on the routed design in two rounds, each with its detailed route in sessions of its own
 $(eval $(call stamp_rule,5_3_eco,$(RXE_ROOT)/flow/5_3_eco.tcl $(RXE_ROOT)/flow/5_3_eco_route.tcl \
   $(RXE_ROOT)/flow/clock_trim.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/settings.tcl $(call stamp,5_3_eco)
 	$(call flow_stage,5_3_eco)
-eco: $(FLOW_BUILD)/5_3_eco.odb
+$(eval $(call stamp_rule,5_4_eco,$(RXE_ROOT)/flow/5_4_eco.tcl $(RXE_ROOT)/flow/5_3_eco.tcl \
+  $(RXE_ROOT)/flow/5_3_eco_route.tcl $(RXE_ROOT)/flow/clock_trim.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/settings.tcl $(call stamp,5_4_eco)
+	$(call flow_stage,5_4_eco)
+eco: $(FLOW_BUILD)/5_4_eco.odb
 
 # Fill and the final views
 $(eval $(call stamp_rule,6_1_final,$(RXE_ROOT)/flow/6_1_final.tcl $(FLOW_COMMON)))
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/settings.tcl $(call stamp,6_1_final)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/settings.tcl $(call stamp,6_1_final)
 	$(call flow_stage,6_1_final)
 final: $(FLOW_BUILD)/6_final.odb
 
