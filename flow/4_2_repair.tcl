@@ -9,6 +9,11 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set reports $build/reports
 estimate_parasitics -placement
+
+# Read the constraints again on the estimated wires, so that the port budgets are timed from the register that
+# the SDC picks on them (at_mean_arrival), as in the ECO stage
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 progress "budgets on the tree: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 
 # Repair slew and capacitance on the nets that the tree moved, the scan enable's included

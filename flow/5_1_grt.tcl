@@ -23,6 +23,11 @@ progress "global route done"
 
 # Time on the routed wires
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed wires, so that the port budgets are timed from the register that the
+# SDC picks on them (at_mean_arrival), as in the ECO stage
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 progress "global route: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # Repair slew, setup and hold on the routed wires, twice

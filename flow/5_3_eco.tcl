@@ -44,6 +44,15 @@ exec openroad -no_init -threads [ord::thread_count] -exit $extract_script >@ std
 read_spef -corner slow $spef
 read_spef -corner typical $spef
 read_spef -corner fast $spef
+
+# Read the constraints again on the extracted wires
+# The port budgets are timed from the register whose clock arrives nearest the mean (at_mean_arrival), and the
+# SDC picks it from the arrivals at the moment it is read. Read with the database, before any parasitics, it
+# picked another register than sign-off does on the extracted wires: on route-7's final layout the flow read
+# -35.3 ps of setup and sign-off -27.0 ps, and with the SDC read after the extracted parasitics the flow read
+# -28.5 ps, on sign-off's worst path.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -format end > $reports/${eco_output}_setup_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 -format end > $reports/${eco_output}_hold_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/${eco_output}_slew_before.rpt
@@ -87,6 +96,8 @@ global_route -start_incremental
 source $::env(RXE_ROOT)/flow/clock_trim.tcl
 progress "took out [trim_clock_pads 4] clock delay pads"
 progress "split [split_slow_clock_leaves 64.0] clock leaves"
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_eco_timing "after the clock trim"
 
 # Repair slew and capacitance with the test pins free
@@ -177,12 +188,14 @@ proc wire_split_on_pin {net} {
 
 # Restate the wide-rule clock wires for the router
 # The router writes a wide wire of a non-default rule back to the database as a path whose width the rule
-# gives. Read back from the database, such a path keeps its width but not the rule's double spacing in the
-# router's check: on route-6's final layout the check found none of the 67 spacing misses that sign-off found
-# beside clknet_clkbuf_L5_167 and the L4 nets, which the ECO's incremental route had put there. The DEF that
-# sign-off's routing check reads holds a rectangle of each wide path's shape besides the path, and with those
-# rectangles on clknet_clkbuf_L5_167 alone the router's check found them. So before the incremental route every wide path of a rule's net gets
-# that rectangle, through DEF, and the route keeps new wires at the rule's spacing. The shapes do not change.
+# gives. Read back from the database, such a path is not counted as wide in the router's check, which then holds
+# its neighbours to the thin wire's spacing (0.024 um on M5) instead of the LEF's wide-wire spacing (0.072 um):
+# on route-6's final layout the check found none of the 67 spacing misses that sign-off found beside
+# clknet_clkbuf_L5_167 and the L4 nets, which the ECO's incremental route had put there. The DEF that sign-off's
+# routing check reads holds a rectangle of each wide path's shape besides the path, and with those rectangles
+# on clknet_clkbuf_L5_167 alone the router's check found them. So before the incremental route every wide path
+# of a rule's net gets that rectangle, through DEF, and the route keeps new wires at the wide-wire spacing. The
+# shapes do not change.
 proc restate_rule_wires {prefix} {
   set block [ord::get_db_block]
   set names {}

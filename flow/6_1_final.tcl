@@ -35,6 +35,11 @@ write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner typical $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+
+# Read the constraints again on the extracted wires, as sign-off times the port budgets from the register that
+# the SDC picks on them (at_mean_arrival; see the ECO stage)
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $reports/final_setup_end.rpt
 report_checks -path_delay max -scenes slow -path_group clk -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} > $reports/final_setup_clk.rpt

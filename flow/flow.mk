@@ -48,6 +48,7 @@ define flow_stage
 endef
 
 .PHONY: tech7 synth floorplan place cts route eco final gds ci-place floorplan-check floorplan-check-bad flow-ir flow-image \
+  layout-image \
   clean-flow
 
 # Seven-layer platform
@@ -182,6 +183,11 @@ flow-ir: $(FLOW_BUILD)/3_5_place_dp.odb
 flow-image: $(FLOW_BUILD)/3_5_place_dp.odb
 	$$PYTHON_EXE $(RXE_ROOT)/scripts/layout_image.py --settings $(FLOW_BUILD)/settings.tcl \
 	  --def $(FLOW_BUILD)/3_5_place_dp.def --output $(FLOW_BUILD)/reports/place.png
+
+# Picture of the final layout; doc/images/layout.png is a copy of it
+layout-image: $(FLOW_BUILD)/6_final.odb
+	$$PYTHON_EXE $(RXE_ROOT)/scripts/layout_image.py --settings $(FLOW_BUILD)/settings.tcl \
+	  --def $(FLOW_BUILD)/6_final.def --output $(FLOW_BUILD)/reports/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
