@@ -145,7 +145,9 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        replaced the stock tree by the project's own (see T1 to T8); run
        ``route-4`` built the wide trunk balanced by delay (``cts-3``) and
        measured 376.7 ps and 64.8 ps routed at SS; run ``route-6`` trimmed the
-       pads on extracted wires (``cts-4``) and measured 357.2 ps and 55.9 ps
+       pads on extracted wires (``cts-4``) and measured 357.2 ps and 55.9 ps;
+       run ``route-7`` trimmed them in two ECO rounds and measured 343.1 ps
+       and 42.4 ps, both within the limits (closed)
    * - R14
      - With a quarter of snoops hitting granted lines, ``sr_`` needs 1.25
        beats a cycle at one snoop a cycle.
@@ -256,10 +258,11 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        router dropped the rule to clear overflow, so it is kept to six nets.
        The budget is derived in the plan (Clocks).
      - own insertion and skew check on the routed layouts of runs
-       ``route-4`` (376.7 ps at SS) and ``route-6`` (357.2 ps at SS, after the
-       ECO's pad trim, ``runs/cts-4.rst``), against 350; open on insertion.
-       The kit's extraction rules give the wide rule the thin wire's
-       resistance, so its width is not credited
+       ``route-4`` (376.7 ps at SS), ``route-6`` (357.2 ps at SS, after the
+       ECO's pad trim, ``runs/cts-4.rst``) and ``route-7`` (343.1 ps at SS,
+       after two ECO rounds), against 350: closed by ``route-7``. The kit's
+       extraction rules give the wide rule the thin wire's resistance, so its
+       width is not credited
    * - T2
      - The tree balances its branches by count, not by delay. The registers
        by the pin clock latest because the root stands 200 um away at the
@@ -270,8 +273,9 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        by the buffer delays that all of its leaves lack against the latest
        leaf. Leaf spread on placement parasitics fell from 62 to 36 ps.
        Small clones are not merged, since the 20 um span keeps them apart.
-     - own insertion and skew check: skew 55.9 ps at SS and 48.2 ps at FF on
-       the routed layout of run ``route-6``, within 80 ps. Balancing on
+     - own insertion and skew check: skew 42.4 ps at SS and 39.3 ps at FF on
+       the routed layout of run ``route-7`` (``route-6``: 55.9 and 48.2 ps),
+       within 80 ps. Balancing on
        placement estimates put padded leaves up to 20 ps past the latest
        unpadded one once routed; the ECO now takes those pads out on the
        extracted wires (``runs/cts-4.rst``)
@@ -282,7 +286,8 @@ finding stays open until its cover exists and passes, or is listed as a miss.
      - No tap of its own: with the leaves balanced, the port registers
        clock within the leaf spread of the mean. Hold is now also repaired
        at TT after the tree, after global route and on routed parasitics.
-     - sign-off slack and clocks (port skew): run ``route-4``
+     - sign-off slack and clocks (port skew): runs ``route-4`` and
+       ``route-7`` (port skew 19.6 ps at SS, hold met at every corner)
    * - T4
      - A gate's clock pin is one stage ahead of its registers, and the
        enables of the cloned gates lose up to 157 ps of setup to tree skew.
@@ -291,8 +296,11 @@ finding stays open until its cover exists and passes, or is listed as a miss.
      - Open. The enables are repaired by the timing repair like any path
        (``u_snoop.u_output_data_gate`` missed by 36 ps at global route of
        ``route-4``); duplicating the enable's last register for each group
-       of clones was not done.
-     - sign-off slack: run ``route-4``
+       of clones was not done. In run ``route-7`` the 12 setup misses (-27.0
+       ps at SS) are such enables: ``sr_ready`` into clones of
+       ``u_snoop.u_output_data_gate``, whose clock pins arrive 80 ps before
+       the port budget's reference register.
+     - sign-off slack: runs ``route-4`` and ``route-7``
    * - T5
      - Chains are stitched before the tree by position, so chain neighbours
        often sit under different branches, and each such hop needs about
@@ -307,9 +315,11 @@ finding stays open until its cover exists and passes, or is listed as a miss.
      - medium
      - Five quartering levels leave about four leaves under each lowest
        node (30 fF and 28 ps of slew at SS on placement parasitics).
-     - sign-off clocks passes on the routed layout of run ``route-4``, and
-       the own clock-slew check gives 107.4 ps worst against 320 ps on that
-       of ``route-6``
+     - sign-off clocks passes on the routed layouts of runs ``route-4`` and
+       ``route-7`` (52.7 ps at TT against 60; ``route-6`` had 11 register
+       pins at 66.0 ps behind one gate, which the ECO now splits,
+       ``runs/eco-2.rst``), and the own clock-slew check gives 107.3 ps worst
+       against 320 ps on that of ``route-7``
    * - T7
      - 960 ``ICGx8DC`` gates load the tree with 5.7 pF of clock pins, about
        2.3 mW more than the 131 original gates, and most clones drive ten

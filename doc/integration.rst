@@ -109,7 +109,7 @@ and is asynchronous to ``clk``, so the two need no balancing.
 
 The block's own tree carries ``clk`` from the pin to its registers and macros.
 Its insertion delay and skew were measured from the corner pin on the routed
-layout of run ``route-6``:
+layout of run ``route-7``:
 
 .. list-table::
    :header-rows: 1
@@ -120,12 +120,12 @@ layout of run ``route-6``:
      - skew (ps)
      - limit
    * - SS
-     - 357.2
-     - 55.9
+     - 343.1
+     - 42.4
      - 350 ps insertion, 80 ps skew
    * - FF
-     - 259.8
-     - 48.2
+     - 249.9
+     - 39.3
      - 350 ps insertion, 80 ps skew
 
 The skew is within its limit. The insertion at SS is 7.2 ps over, so you must
@@ -284,9 +284,10 @@ and 219.328 um, both at y = 20, 60, 100, 140 and 176.12 um. The list stands in `
 the final layout by ``scripts/power_sources.py``. Your bumps or straps above
 the block must feed at least these points.
 
-Sign-off measured the static drop of run ``route-4`` (its routed layout
-without the ECO) at 117 mW, the power of the testbench's workload at the
-typical corner with extracted parasitics. It adds the requirements' estimates
+Sign-off measured the static drop of run ``route-7`` (its final layout) at
+116.9 mW, the power of the testbench's workload at the typical corner with
+extracted parasitics (``route-4``, without the ECO, gave the same drops at 117
+mW). It adds the requirements' estimates
 of 3 mW for each 64x256 macro and 2 mW for each two-port macro (32 mW in all)
 to each macro's own Liberty power.
 
@@ -472,23 +473,19 @@ The block is not signed off. The checks that still fail are listed in
    * - item
      - state
    * - setup
-     - -57.1 ps at SS on 11 endpoints on the final layout of run ``route-6``,
-       whose ECO repaired once on the parasitics of the nets before it
-   * - hold
-     - -6.2 ps at FF on 16 endpoints on ``route-6``
+     - -27.0 ps at SS on 12 endpoints on the final layout of run ``route-7``,
+       ``sr_ready`` into the enables of cloned clock gates of the snoop unit
    * - electrical
-     - 89 pins over the 320 ps slew limit at SS on ``route-6``
-   * - clocks
-     - clock-pin slew at TT 66.0 ps on 11 register pins of ``route-6``,
-       against 60 ps
-   * - routing and drc
-     - on ``route-6``, 67 spacing misses beside the wide-rule clock nets that
-       the ECO rerouted, and 2 V1 markers
-   * - clock insertion
-     - 357.2 ps at SS against 350 ps (skew 55.9 ps passes)
+     - 31 pins over the 320 ps slew limit at SS on ``route-7``
+   * - drc
+     - 3 V1.S.2 markers (corner-to-corner V1 spacing) on ``route-7``
 
-The views of ``route-6`` pass their check: pins agree and 44 port paths of
+Hold is met at every corner, and the clock checks, routing and the clock
+insertion pass on ``route-7``.
+
+The views of ``route-7`` pass their check: pins agree and 44 port paths of
 the models lie within 0.38 ps of flat timing at SS and FF.
 
-Sign-off's static IR drop passes on the routed layout of ``route-6`` and
-``route-4``, and the own clock-slew check passes on both.
+Sign-off's static IR drop passes on the routed layout of ``route-7`` (2.41%
+on VDD and 2.45% on VSS at 116.9 mW), and the own clock-slew check passes on
+it.

@@ -131,6 +131,17 @@ something.
      - 0 router markers; sign-off routing 67 spacing misses, drc 2 markers, lvs passed
      - 79,561 after synthesis, 91,185 logic cells routed
      - 234.9 x 187.9
+   * - ``route-7``
+     - commit b7fee10 from ``route-5``'s detailed route: two ECO rounds, wide-wire spacing kept, a slow clock leaf
+       split
+     - GDS and a whole sign-off run (recorded, ``SIGNOFF FAIL``)
+     - -51.3 extracted, -44.9 after ECO round 1, -35.3 extracted in the flow after round 2, -27.0 sign-off
+     - -238.9 extracted in the flow
+     - +1.0 (sign-off, FF; met at every corner)
+     - 0
+     - 0 router markers; sign-off routing and lvs passed, drc 3 markers
+     - 79,561 after synthesis, 91,485 logic cells routed
+     - 234.9 x 187.9
 
 Records
 -------
@@ -155,3 +166,5 @@ Records
 - ``cts-4.rst``: where the routed insertion goes, and a pad trim on extracted wires
 - ``eco-1.rst``: the ECO's detailed route and DRT-1231
 - ``route-6.rst``: the pad trim and the split-wire fix in the ECO, first whole sign-off of the current flow
+- ``eco-2.rst``: the wide-wire spacing in the ECO route, a slow clock leaf, the repair's parasitics
+- ``route-7.rst``: two ECO rounds, first run with routing, clocks, hold and insertion passing
