@@ -138,4 +138,33 @@ again after the extracted parasitics and after the clock trim (commit bb8dec6, 6
 -28.5 ps of setup (TNS -164.3 ps), +1.0 ps of hold and 33 slew misses, took out 11 more pads, added 57 cells
 (repair +3.1 ps setup, +5.0 ps hold, 33 slew misses by its own figures) and rerouted 150 nets. Its first
 detailed-route session was killed by the kernel for want of memory while sign-off and another trial ran beside
-it, and the route was started again alone.
+it, and the route session was started again on its own (10 threads): 0 markers and 0 antenna violations. The
+final stage (commit bb8dec6, which reads the SDC again after extraction) then read -10.6 ps of setup (TNS
+-21.1 ps) and +1.7 ps of hold.
+
+It was judged by ``signoff run --only slack,electrical,clocks,routing`` on the scratch folder and by the own
+insertion check; drc, lvs and the rest were not run on it, and neither were the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-7``
+     - third round (scratch)
+   * - setup at SS, sign-off
+     - -27.0 ps on 12 endpoints
+     - -10.1 ps on 2 endpoints, ``sr_ready`` to ``u_snoop.u_output_data_gate.u_icg_clone_4/ENA`` again
+   * - hold, sign-off
+     - met at every corner
+     - met at every corner
+   * - slew misses at SS, sign-off
+     - 31
+     - 31 (the same pins; the round's repair_design fixed none of its 33)
+   * - clock insertion and skew at SS
+     - 343.1 and 42.4 ps
+     - 340.6 and 39.9 ps
+
+The round started from sign-off's own setup figure (-28.5 ps in the flow against -27.0 ps), so its repair aimed
+at sign-off's port budgets, and setup came within 10.1 ps on the same two clock-gate enables. How much of the
+gain is the third round and how much the SDC cannot be told apart from this one trial. The slew misses stay,
+since repair_design changes nothing on them.

@@ -111,8 +111,8 @@ report, a review finding or a failing test, named in its commit message. The ben
 - Setup: the misses are the design review's T4, `sr_ready` into the enables of cloned clock gates that clock 80
   ps before the port budget's reference register. The ECO's repair timed the port budgets from a register that
   the SDC had picked before any parasitics; the stages after the tree now read the SDC again on their parasitics
-  (commit bb8dec6), which no whole run has used yet; a third ECO round by hand on `route-7`'s layout is in
-  `runs/route-7.rst`. Duplicating the enable logic for each group of clones was not tried.
+  (commit bb8dec6), which no whole run has used yet. A third ECO round by hand on `route-7`'s layout with it
+  reached -10.1 ps on 2 endpoints at sign-off (`runs/route-7.rst`); the flow runs two rounds. Duplicating the enable logic for each group of clones was not tried.
 - Slew: the ECO's repair_design leaves long routed nets over the limit (34 of them in round 2 by its own
   figures); not traced. With placement as the parasitics source for the nets that the repair changes, a round
   came out worse (setup -95.9 ps against -33.7 ps), and global routing as the source stopped the repair
@@ -124,8 +124,8 @@ report, a review finding or a failing test, named in its commit message. The ben
 - T5 (chains stitched before the tree) is open, and holding the tag array and snoop unit to the plan's middle
   column with their compare logic was not tried (a region of their registers alone was rejected,
   `runs/place-6.rst`).
-- CI took 34 to 42 minutes on clean clones against the 20-minute aim; global placement alone takes about 22 to
-  29.
+- CI took 29 minutes on a clean clone of c6f81b5 (34 to 42 on earlier commits) against the 20-minute aim;
+  global placement alone takes about 18.
 - The duplicate check still pairs `flow/5_3_eco_route.tcl` with the antenna step of `flow/5_2_route.tcl`,
   `tests/mutant/snoop_banks.sv` with the wiring of the snoop unit in `rtl/rxe.sv`, and the arrival helper of
   `flow/clock_trim.tcl` with that of `flow/4_1_cts.tcl`; folding the last would rerun the tree stage, so all three
