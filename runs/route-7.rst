@@ -163,6 +163,9 @@ insertion check; drc, lvs and the rest were not run on it, and neither were the 
    * - clock insertion and skew at SS
      - 343.1 and 42.4 ps
      - 340.6 and 39.9 ps
+   * - sign-off routing and clocks
+     - pass
+     - pass (clock-pin slew 52.8 ps at TT)
 
 The round started from sign-off's own setup figure (-28.5 ps in the flow against -27.0 ps), so its repair aimed
 at sign-off's port budgets, and setup came within 10.1 ps on the same two clock-gate enables. How much of the
