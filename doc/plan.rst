@@ -176,7 +176,7 @@ flow therefore builds the ``clk`` tree itself, in six steps.
    pad, as long as no leaf below it becomes the earliest of the tree. It also
    splits a leaf whose registers see more than 64 ps of slew at SS (about 57
    ps at TT against the 60 ps limit) into two, each with half the registers.
-   It runs twice, the second time on the first round's extracted wires.
+   It runs three times, each round on the extracted wires of the round before.
 
 The insertion budget at the slow corner follows from the stages. The pin and
 the trunk take about 45 ps (one repeater, 200 um of wide wire), the five

@@ -1,6 +1,6 @@
 # Timing ECO on the routed design
 # One round reads the routed layout, repairs on its extracted wires and routes the changes incrementally. The
-# flow runs two rounds: flow/5_4_eco.tcl sets eco_input and eco_output and sources this file.
+# flow runs three rounds: flow/5_4_eco.tcl and flow/5_5_eco.tcl set eco_input and eco_output and source this file.
 
 source $::env(RXE_ROOT)/flow/common.tcl
 if {![info exists eco_input]} {
@@ -100,22 +100,96 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 report_eco_timing "after the clock trim"
 
+# Split the nets whose extracted slew stays over the limit
+# With no parasitics source, repair_design counts these misses and then judges each net on its wire load model,
+# which has no wire, so it leaves them: in route-7's rounds they were two-pin nets of 70 to 145 um behind small
+# buffers (5.2 kOhm and 43 fF for 116 um) and scan-enable nets of 15 to 30 clock gates behind wire repeaters.
+# A buffer takes the half of the loads that lies farther from the driver and stands halfway to their centre.
+proc split_slow_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} {
+        error "slew report names $pin_name, which is no pin"
+      }
+      dict set names [get_full_name [get_nets -of_objects $pin]] 1
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  close $file
+  set split 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        lassign [$term getAvgXY] - x y
+        lappend loads [list [[$term getInst] getName]/[[$term getMTerm] getName] $x $y]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      progress "left $name over the slew limit: it has no driving cell or no load"
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set by_distance {}
+    foreach load $loads {
+      lassign $load pin x y
+      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin $x $y]
+    }
+    set far [lrange [lsort -real -index 0 $by_distance] [expr {[llength $by_distance] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      lassign $load - pin x y
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [um [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
+    set y [um [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+    set cell [expr {[llength $far] > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+    # Name the buffer and its net, since insert_buffer crashed in makeNewInstName without them
+    set options [list -buffer_name eco_slew_buf -net_name eco_slew_net]
+    if {[llength $pins] > 1} {
+      lappend options -net $name
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] {*}$options
+    incr split
+  }
+  return $split
+}
+
 # Repair slew and capacitance with the test pins free
 # Global routing repaired with scan_en under case analysis, so its net into the clock gates was never buffered.
 # With detailed_routing as the parasitics source it stops with RSZ-0074 as well.
 unset_case_analysis $test_pins
 repair_design
+report_check_types -max_slew -violators > $reports/${eco_output}_slew_left.rpt
+progress "split [split_slow_nets $reports/${eco_output}_slew_left.rpt] nets over the slew limit"
 set_case_analysis 0 $test_pins
 report_eco_timing "after repair_design"
 
 # Repair setup
-repair_timing -setup -setup_margin 2 -repair_tns 100 -max_iterations 400 -verbose
+# The margin covers the parasitics that the repaired nets take once routed: in a third round tried by hand on
+# route-7's layout the repair read +3.1 ps and sign-off -10.1 ps.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 400 -verbose
 report_eco_timing "after setup repair"
 
 # Repair hold with the delay cells and the shift paths
+# The setup margin keeps delay cells off nets such as sr_ready, where one hold buffer cost 198 ps of setup in
+# route-6.
 unset_dont_use $flow(HOLD_CELLS)
 unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 10 -verbose
 set_case_analysis 0 $test_pins
 set_dont_use $flow(HOLD_CELLS)
 report_eco_timing "after hold repair"

@@ -1,5 +1,5 @@
 # ECO detailed route
-# ECO_STAGE names the round: 5_3_eco or 5_4_eco.
+# ECO_STAGE names the round: 5_3_eco, 5_4_eco or 5_5_eco.
 
 source $::env(RXE_ROOT)/flow/common.tcl
 set ::clock_tree_built 1

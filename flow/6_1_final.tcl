@@ -3,7 +3,7 @@
 source $::env(RXE_ROOT)/flow/common.tcl
 set flow_corners {slow typical fast}
 set ::clock_tree_built 1
-load_stage 5_4_eco
+load_stage 5_5_eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports

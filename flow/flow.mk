@@ -139,11 +139,15 @@ $(eval $(call stamp_rule,5_4_eco,$(RXE_ROOT)/flow/5_4_eco.tcl $(RXE_ROOT)/flow/5
   $(RXE_ROOT)/flow/5_3_eco_route.tcl $(RXE_ROOT)/flow/clock_trim.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/settings.tcl $(call stamp,5_4_eco)
 	$(call flow_stage,5_4_eco)
-eco: $(FLOW_BUILD)/5_4_eco.odb
+$(eval $(call stamp_rule,5_5_eco,$(RXE_ROOT)/flow/5_5_eco.tcl $(RXE_ROOT)/flow/5_3_eco.tcl \
+  $(RXE_ROOT)/flow/5_3_eco_route.tcl $(RXE_ROOT)/flow/clock_trim.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/settings.tcl $(call stamp,5_5_eco)
+	$(call flow_stage,5_5_eco)
+eco: $(FLOW_BUILD)/5_5_eco.odb
 
 # Fill and the final views
 $(eval $(call stamp_rule,6_1_final,$(RXE_ROOT)/flow/6_1_final.tcl $(FLOW_COMMON)))
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/settings.tcl $(call stamp,6_1_final)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/settings.tcl $(call stamp,6_1_final)
 	$(call flow_stage,6_1_final)
 final: $(FLOW_BUILD)/6_final.odb
 

@@ -62,7 +62,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | `make ci` | the test command, its parts side by side: lock, design, bench, coverage and mutants by `signoff`, the flow through global placement and scan stitching with its landing checks, `signoff --early` on the placed database, the floorplan and scan check, and the own checks on their bad inputs |
 | `make signoff` | the whole flow to GDS with the routed ECO (each stage reruns only when its sources change), then the full `signoff` run, the project's own checks and the hand-off views with their check side by side; fails if any fails |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to a stage |
-| `make eco` | the flow through the two rounds of the routed-design ECO (part of `make signoff`) |
+| `make eco` | the flow through the three rounds of the routed-design ECO (part of `make signoff`) |
 | `make layout-image` | the picture of the final layout, in `build/flow/reports/layout.png` (`doc/images/layout.png` is a copy) |
 | `make views`, `make views-check` | the hand-off views from the final layout, and their check (part of `make signoff`) |
 | `make mutant-proof` | the equivalence proof of the one surviving mutant (outside CI, about 30 minutes on 4 jobs) |
