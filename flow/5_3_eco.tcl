@@ -105,9 +105,51 @@ report_eco_timing "after the clock trim"
 # which has no wire, so it leaves them: in route-7's rounds they were two-pin nets of 70 to 145 um behind small
 # buffers (5.2 kOhm and 43 fF for 116 um) and scan-enable nets of 15 to 30 clock gates behind wire repeaters.
 # A buffer takes the half of the loads that lies farther from the driver and stands halfway to their centre.
+proc split_slow_net {name net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    progress "left $name over the slew limit: [llength $driver] driving pins, [llength $loads] loads"
+    return 0
+  }
+  set terms [list [sta::sta_to_db_pin $driver]]
+  foreach load $loads {
+    lappend terms [sta::sta_to_db_pin $load]
+  }
+  if {"NULL" in $terms} {
+    progress "left $name over the slew limit: a pin of it has no cell terminal"
+    return 0
+  }
+  lassign [[lindex $terms 0] getAvgXY] - driver_x driver_y
+  set by_distance {}
+  foreach load $loads term [lrange $terms 1 end] {
+    lassign [$term getAvgXY] - x y
+    lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y]
+  }
+  set far [lrange [lsort -real -index 0 $by_distance] [expr {[llength $by_distance] / 2}] end]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load - pin x y
+    lappend pins $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [um [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
+  set y [um [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+  set cell [expr {[llength $far] > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+  # Name the buffer and its net, since insert_buffer crashed in makeNewInstName without them
+  set options [list -buffer_name eco_slew_buf -net_name eco_slew_net]
+  if {[llength $pins] > 1} {
+    lappend options -net $net
+  }
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] {*}$options
+  return 1
+}
+
 proc split_slow_nets {report} {
-  set block [ord::get_db_block]
-  set names {}
+  set nets {}
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> pin_name]} {
@@ -115,55 +157,20 @@ proc split_slow_nets {report} {
       if {![llength $pin]} {
         error "slew report names $pin_name, which is no pin"
       }
-      dict set names [get_full_name [get_nets -of_objects $pin]] 1
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
     } elseif {[string match "*VIOLATED*" $line]} {
       error "unparsed slew report line: $line"
     }
   }
   close $file
   set split 0
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    set driver ""
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      } elseif {[$term isInputSignal]} {
-        lassign [$term getAvgXY] - x y
-        lappend loads [list [[$term getInst] getName]/[[$term getMTerm] getName] $x $y]
-      }
+  dict for {name net} $nets {
+    if {[catch {split_slow_net $name $net} done]} {
+      progress "left $name over the slew limit: $done"
+    } else {
+      incr split $done
     }
-    if {$driver eq "" || ![llength $loads]} {
-      progress "left $name over the slew limit: it has no driving cell or no load"
-      continue
-    }
-    lassign [$driver getAvgXY] - driver_x driver_y
-    set by_distance {}
-    foreach load $loads {
-      lassign $load pin x y
-      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin $x $y]
-    }
-    set far [lrange [lsort -real -index 0 $by_distance] [expr {[llength $by_distance] / 2}] end]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-      lassign $load - pin x y
-      lappend pins $pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [um [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
-    set y [um [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
-    set cell [expr {[llength $far] > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
-    # Name the buffer and its net, since insert_buffer crashed in makeNewInstName without them
-    set options [list -buffer_name eco_slew_buf -net_name eco_slew_net]
-    if {[llength $pins] > 1} {
-      lappend options -net $name
-    }
-    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] {*}$options
-    incr split
   }
   return $split
 }
