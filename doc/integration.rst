@@ -316,7 +316,10 @@ The block uses M1 to M7 only. The technology is built at the start of every
 flow run by ``scripts/make_tech7.py``, which writes a copy of the ASAP7
 platform into the build folder. It removes the layers V7, M8, V8, M9, V9 and
 Pad, the vias VIA78, VIA89 and VIA9Pad and the via rules M8_M7, M9_M8 and
-Pad_M9 from the technology LEF. It also removes the lines for those layers
+Pad_M9 from the technology LEF, and it gives V1 a spacing table for the
+router: 0.023 um between cuts whose projections neither overlap nor touch, 0.018
+um otherwise, the corner spacing of the kit's rule V1.S.2, which the LEF's
+single V1 spacing leaves out. It also removes the lines for those layers
 from the RC settings (``setRC.tcl``), the routing tracks and the KLayout layer
 map and layer properties. Every other file of the kit, such as the cell LEF,
 Liberty, GDS and the extraction rules, is linked unchanged. The script stops
