@@ -168,3 +168,4 @@ Records
 - ``route-6.rst``: the pad trim and the split-wire fix in the ECO, first whole sign-off of the current flow
 - ``eco-2.rst``: the wide-wire spacing in the ECO route, a slow clock leaf, the repair's parasitics
 - ``route-7.rst``: two ECO rounds, first run with routing, clocks, hold and insertion passing
+- ``eco-3.rst``: routed slew, repair margins and the V1 corner spacing
