@@ -121,7 +121,8 @@ finding stays open until its cover exists and passes, or is listed as a miss.
      - first placement run record; CI floorplan check (utilization). Open
        on the column: a region holding the tag and snoop registers alone
        pushed their compare logic out of it and lost 498 ps at global
-       placement (``runs/place-6.rst``)
+       placement (``runs/place-6.rst``). The snoop match stage, which the
+       spread lengthens, met setup on ``route-8`` after three ECO rounds
    * - R12
      - About 600 wires from bank 1 must cross bank 0's macro on M6, which has
        about 550 usable tracks there before straps and the clock trunk.
@@ -147,7 +148,8 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        measured 376.7 ps and 64.8 ps routed at SS; run ``route-6`` trimmed the
        pads on extracted wires (``cts-4``) and measured 357.2 ps and 55.9 ps;
        run ``route-7`` trimmed them in two ECO rounds and measured 343.1 ps
-       and 42.4 ps, both within the limits (closed)
+       and 42.4 ps, both within the limits (closed); run ``route-8``, from a
+       clean checkout with three rounds, measured 346.4 ps and 52.3 ps
    * - R14
      - With a quarter of snoops hitting granted lines, ``sr_`` needs 1.25
        beats a cycle at one snoop a cycle.
@@ -259,8 +261,9 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        The budget is derived in the plan (Clocks).
      - own insertion and skew check on the routed layouts of runs
        ``route-4`` (376.7 ps at SS), ``route-6`` (357.2 ps at SS, after the
-       ECO's pad trim, ``runs/cts-4.rst``) and ``route-7`` (343.1 ps at SS,
-       after two ECO rounds), against 350: closed by ``route-7``. The kit's
+       ECO's pad trim, ``runs/cts-4.rst``), ``route-7`` (343.1 ps at SS,
+       after two ECO rounds) and ``route-8`` (346.4 ps at SS, from a clean
+       checkout), against 350: closed by ``route-7``. The kit's
        extraction rules give the wide rule the thin wire's resistance, so its
        width is not credited
    * - T2
@@ -274,8 +277,8 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        leaf. Leaf spread on placement parasitics fell from 62 to 36 ps.
        Small clones are not merged, since the 20 um span keeps them apart.
      - own insertion and skew check: skew 42.4 ps at SS and 39.3 ps at FF on
-       the routed layout of run ``route-7`` (``route-6``: 55.9 and 48.2 ps),
-       within 80 ps. Balancing on
+       the routed layout of run ``route-7`` (``route-6``: 55.9 and 48.2 ps,
+       ``route-8``: 52.3 and 49.3 ps), within 80 ps. Balancing on
        placement estimates put padded leaves up to 20 ps past the latest
        unpadded one once routed; the ECO now takes those pads out on the
        extracted wires (``runs/cts-4.rst``)
@@ -286,21 +289,24 @@ finding stays open until its cover exists and passes, or is listed as a miss.
      - No tap of its own: with the leaves balanced, the port registers
        clock within the leaf spread of the mean. Hold is now also repaired
        at TT after the tree, after global route and on routed parasitics.
-     - sign-off slack and clocks (port skew): runs ``route-4`` and
-       ``route-7`` (port skew 19.6 ps at SS, hold met at every corner)
+     - sign-off slack and clocks (port skew): runs ``route-4``, ``route-7``
+       and ``route-8`` (port skew 20.7 ps at SS, hold met at every corner)
    * - T4
      - A gate's clock pin is one stage ahead of its registers, and the
        enables of the cloned gates lose up to 157 ps of setup to tree skew.
        The reset now reaches 960 enable pins.
      - high
-     - Open. The enables are repaired by the timing repair like any path
+     - The enables are repaired by the timing repair like any path
        (``u_snoop.u_output_data_gate`` missed by 36 ps at global route of
        ``route-4``); duplicating the enable's last register for each group
        of clones was not done. In run ``route-7`` the 12 setup misses (-27.0
-       ps at SS) are such enables: ``sr_ready`` into clones of
+       ps at SS) were such enables: ``sr_ready`` into clones of
        ``u_snoop.u_output_data_gate``, whose clock pins arrive 80 ps before
-       the port budget's reference register.
-     - sign-off slack: runs ``route-4`` and ``route-7``
+       the port budget's reference register. In run ``route-8`` three ECO
+       rounds met setup at every endpoint (+16.2 ps at SS), these enables
+       included, with no change of their own.
+     - sign-off slack: runs ``route-4``, ``route-7`` and ``route-8`` (closed
+       by ``route-8``)
    * - T5
      - Chains are stitched before the tree by position, so chain neighbours
        often sit under different branches, and each such hop needs about
@@ -315,11 +321,12 @@ finding stays open until its cover exists and passes, or is listed as a miss.
      - medium
      - Five quartering levels leave about four leaves under each lowest
        node (30 fF and 28 ps of slew at SS on placement parasitics).
-     - sign-off clocks passes on the routed layouts of runs ``route-4`` and
-       ``route-7`` (52.7 ps at TT against 60; ``route-6`` had 11 register
-       pins at 66.0 ps behind one gate, which the ECO now splits,
-       ``runs/eco-2.rst``), and the own clock-slew check gives 107.3 ps worst
-       against 320 ps on that of ``route-7``
+     - sign-off clocks passes on the routed layouts of runs ``route-4``,
+       ``route-7`` (52.7 ps at TT against 60) and ``route-8`` (53.1 ps).
+       ``route-6`` had 11 register pins at 66.0 ps behind one gate, which the
+       ECO now splits (``runs/eco-2.rst``). The own clock-slew check gives
+       107.3 ps worst on ``route-7`` and 87.3 ps on ``route-8``, against 320
+       ps
    * - T7
      - 960 ``ICGx8DC`` gates load the tree with 5.7 pF of clock pins, about
        2.3 mW more than the 131 original gates, and most clones drive ten

@@ -109,7 +109,7 @@ and is asynchronous to ``clk``, so the two need no balancing.
 
 The block's own tree carries ``clk`` from the pin to its registers and macros.
 Its insertion delay and skew were measured from the corner pin on the routed
-layout of run ``route-7``:
+layout of run ``route-8``:
 
 .. list-table::
    :header-rows: 1
@@ -120,16 +120,16 @@ layout of run ``route-7``:
      - skew (ps)
      - limit
    * - SS
-     - 343.1
-     - 42.4
+     - 346.4
+     - 52.3
      - 350 ps insertion, 80 ps skew
    * - FF
-     - 249.9
-     - 39.3
+     - 259.8
+     - 49.3
      - 350 ps insertion, 80 ps skew
 
-The skew is within its limit. The insertion at SS is 7.2 ps over, so you must
-allow for it when you tune the spine. The timing models carry the tree as the
+Both are within their limits. The insertion at SS is 3.6 ps under the limit,
+so the spine has little room left on this side. The timing models carry the tree as the
 clock pin's minimum and maximum clock-tree path, and every arc in them already
 includes it.
 
@@ -284,7 +284,7 @@ and 219.328 um, both at y = 20, 60, 100, 140 and 176.12 um. The list stands in `
 the final layout by ``scripts/power_sources.py``. Your bumps or straps above
 the block must feed at least these points.
 
-Sign-off measured the static drop of run ``route-7`` (its final layout) at
+Sign-off measured the static drop of run ``route-8`` (its final layout) at
 116.9 mW, the power of the testbench's workload at the typical corner with
 extracted parasitics (``route-4``, without the ECO, gave the same drops at 117
 mW). It adds the requirements' estimates
@@ -475,20 +475,21 @@ The block is not signed off. The checks that still fail are listed in
 
    * - item
      - state
-   * - setup
-     - -27.0 ps at SS on 12 endpoints on the final layout of run ``route-7``,
-       ``sr_ready`` into the enables of cloned clock gates of the snoop unit
    * - electrical
-     - 31 pins over the 320 ps slew limit at SS on ``route-7``
+     - 2 scan-enable pins of one tag clock gate and its clone over the 320
+       ps slew limit at SS (323.1 and 321.3 ps) on the final layout of run
+       ``route-8``
    * - drc
-     - 3 V1.S.2 markers (corner-to-corner V1 spacing) on ``route-7``
+     - 1 V1.S.2 marker (corner-to-corner V1 spacing) on ``route-8``, a via
+       on a clock gate's CLK pin stub; the technology now gives the router
+       that spacing, and no whole run has used it yet
 
-Hold is met at every corner, and the clock checks, routing and the clock
-insertion pass on ``route-7``.
+Setup and hold are met at every corner on ``route-8`` (+16.2 ps at SS, +5.0
+ps at FF), and the clock checks, routing and the clock insertion pass on it.
 
-The views of ``route-7`` pass their check: pins agree and 44 port paths of
+The views of ``route-8`` pass their check: pins agree and 44 port paths of
 the models lie within 0.38 ps of flat timing at SS and FF.
 
-Sign-off's static IR drop passes on the routed layout of ``route-7`` (2.41%
+Sign-off's static IR drop passes on the routed layout of ``route-8`` (2.41%
 on VDD and 2.45% on VSS at 116.9 mW), and the own clock-slew check passes on
 it.

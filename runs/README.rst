@@ -142,6 +142,17 @@ something.
      - 0 router markers; sign-off routing and lvs passed, drc 3 markers
      - 79,561 after synthesis, 91,485 logic cells routed
      - 234.9 x 187.9
+   * - ``route-8``
+     - commits 5951470 to detailed routing, then e9ffbf5 (equal sources through detailed routing), from a clean
+       checkout: three ECO rounds with the slew split
+     - GDS and a whole sign-off run (recorded, ``SIGNOFF FAIL``)
+     - -28.0 extracted, -58.1 after ECO round 1, -49.0 after round 2, +16.2 after round 3 (flow and sign-off)
+     - 0 after round 3
+     - +5.0 (sign-off, FF; met at every corner)
+     - 0
+     - 0 router markers; sign-off routing and lvs passed, drc 1 marker
+     - 79,561 after synthesis, 91,450 logic cells routed
+     - 234.9 x 187.9
 
 Records
 -------
@@ -169,3 +180,4 @@ Records
 - ``eco-2.rst``: the wide-wire spacing in the ECO route, a slow clock leaf, the repair's parasitics
 - ``route-7.rst``: two ECO rounds, first run with routing, clocks, hold and insertion passing
 - ``eco-3.rst``: routed slew, repair margins and the V1 corner spacing
+- ``route-8.rst``: first whole run from a clean checkout, three ECO rounds, setup and hold met

@@ -150,3 +150,13 @@ the overlap limit (PRL) at 0 instead of -1 nm, it also flagged 7 pairs of touchi
 them in windows where the deck found nothing. A crop of 6,272 cells around the five sites, routed again from scratch
 with the rule, had no marker, but the same crop without the rule did not repeat the fault either. No whole run has
 used the rule.
+
+Setup repair ahead of repair_design
+-----------------------------------
+
+``route-8`` showed the repair reading +15 to +16 ps in each round while the routed layout of rounds 1 and 2 read
+-58.1 and -49.0 ps (``route-8.rst``). A round was tried by hand on ``route-8``'s second-round layout with setup
+repair moved ahead of repair_design and limited to sizing, threshold swaps and pin swaps
+(``-skip_buffering -skip_gate_cloning -skip_buffer_removal``). The repair reached +16.2 ps with 9 cells resized,
+the same as the flow's third round, and repair_design after it stopped with RSZ-0074. The order was left as it
+is.

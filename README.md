@@ -8,7 +8,7 @@ built on ASAP7 with the metal stack cut at M7 and timed at 850 MHz at the slow c
 
 ![Routed rxe](doc/images/layout.png)
 
-The picture shows the final layout of run `route-7` (`make layout-image` draws it from the final DEF): the
+The picture shows the final layout of run `route-8` (`make layout-image` draws it from the final DEF): the
 store-queue macros in the west band, the bank quad in the north-east with each mask macro beside its data macro,
 and the standard cells between them (flops and clock gates dark blue, buffers green, other cells and fill light
 blue, the hatched band a placement blockage).
@@ -17,35 +17,37 @@ blue, the hatched band a placement blockage).
 
 The design is **not signed off**. No run has reached SIGNOFF PASS.
 
-Run `route-7` (commit b7fee10, `runs/route-7.rst`) ran the routed ECO in two rounds, kept the new wires at the
-wide-wire spacing beside the clock tree's wide-rule nets, and split one clock gate whose registers saw a slow edge
-(`runs/eco-2.rst`). Sign-off of its final layout gives SIGNOFF FAIL with 23 checks passed: `routing` and `clocks`
-now pass and failed only on their old pending rows, hold is met at every corner, and clock insertion (343.1 ps)
-and skew (42.4 ps) pass the own check. Still open: setup at -27.0 ps on 12 endpoints (a port input into cloned
-clock-gate enables, the design review's T4), 31 slew misses at SS, and 3 V1.S.2 markers of `drc`. Each is a row
-in `signoff/pending` with its cause.
+Run `route-8` (`runs/route-8.rst`) is the first whole `make signoff` from a clean checkout: the stages through
+detailed routing at commit 5951470, and the three routed ECO rounds, the final stage and sign-off at e9ffbf5,
+whose changes touch only the ECO. Its sign-off gives SIGNOFF FAIL with 25 checks passed. Setup (+16.2 ps at SS)
+and hold (+5.0 ps at FF) are met at every corner, and `slack` failed only on its old pending row, now removed.
+Two misses stay open, each a row in `signoff/pending` with its cause:
+
+- `electrical`: 2 scan-enable pins of one tag clock gate and its clone at 323.1 and 321.3 ps against 320 ps at SS
+- `drc`: 1 V1.S.2 marker, a via on a clock gate's CLK pin stub, which the V1 spacing table of commit 9961918
+  answers; no whole run has used that table yet
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | -27.0 ps at SS on 12 endpoints, `sr_ready` into cloned clock-gate enables (flow -35.3 ps with the SDC read before the parasitics, -28.5 ps with it read after) | `route-7`, sign-off |
-| hold | met at every corner | met: +1.0 ps at FF, +8.1 ps at TT, +18.3 ps at SS | `route-7`, sign-off |
-| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew passes (`clocks`, 19.6 ps at SS) | `route-7`, sign-off |
-| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations after each ECO round; sign-off: `routing` and lvs pass, `drc` 3 V1.S.2 markers | `route-7` |
-| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 343.1 ps and 42.4 ps at SS, 249.9 ps and 39.3 ps at FF (`tests/clock/insertion_skew.tcl`) | `route-7`, routed |
-| clock slew | 60 ps at TT at clock pins (sign-off) | sign-off 52.7 ps at TT; own check 107.3 ps worst against 320 ps at every tree pin | `route-7` |
-| SLVT share | at most 35% of cells | 10.3% of 91,485 logic cells (`tests/vt/slvt_share.py`) | `route-7` |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +16.2 ps at SS (flow and sign-off agree) | `route-8`, sign-off |
+| hold | met at every corner | met: +5.0 ps at FF, +10.9 ps at TT, +17.8 ps at SS | `route-8`, sign-off |
+| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew passes (`clocks`, 20.7 ps at SS) | `route-8`, sign-off |
+| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations after detailed routing and each ECO round; sign-off: `routing` and lvs pass, `drc` 1 V1.S.2 marker | `route-8` |
+| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 346.4 ps and 52.3 ps at SS, 259.8 ps and 49.3 ps at FF (`tests/clock/insertion_skew.tcl`) | `route-8`, routed |
+| clock slew | 60 ps at TT at clock pins (sign-off) | sign-off 53.1 ps at TT; own check 87.3 ps worst against 320 ps at every tree pin | `route-8` |
+| SLVT share | at most 35% of cells | 10.4% of 91,450 logic cells (`tests/vt/slvt_share.py`) | `route-8` |
 | outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% | `route-3` (outline frozen) |
-| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | `route-7` |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; pins and 44 port paths agree with flat timing within 0.38 ps at SS and FF (`make views-check`) | `route-7` |
-| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at `u_store_in.u_copy.u_macro`, at 116.9 mW (macros 89.2 mW) | `route-7`, sign-off |
-| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | `route-7` |
-| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-7` |
+| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | `route-8` |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; pins and 44 port paths agree with flat timing within 0.38 ps at SS and FF (`make views-check`) | `route-8` |
+| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at `u_store_in.u_copy.u_macro`, at 116.9 mW (macros 89.3 mW) | `route-8`, sign-off |
+| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | `route-8` |
+| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-8` |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | bench |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 | bench `test=workload` |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | `route-7`, sign-off |
-| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 91,485 logic cells routed, 14 macros | `route-7` |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | `route-8`, sign-off |
+| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 91,450 logic cells routed, 14 macros | `route-8` |
 
 The size is 60 to 100% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
@@ -69,11 +71,10 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | `make own-checks` | the project's own checks on the final layout |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 
-The build writes to `build/`. On 8 threads `route-5` took about 3.6 hours from synthesis to the end of detailed
-routing (global placement 32 minutes, the repair on the global route 36, detailed routing 1 hour 54 minutes).
-On 12 threads the two ECO rounds of `route-7` took 47 and 35 minutes with their incremental routes and the final
-stage 5; its sign-off on 4 jobs took 66 minutes, most of it in `drc`. `make signoff` runs `signoff`, the own
-checks and the views side by side.
+The build writes to `build/`. On 11 threads `route-8` took 2 hours 12 minutes from synthesis to the end of
+detailed routing (global placement 18 minutes, the repair on the global route 31, detailed routing 59), then 37,
+38 and 35 minutes for the three ECO rounds with their incremental routes and 6 for the final stage. `make
+signoff` runs `signoff`, the own checks and the views side by side.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
 ## Own checks
@@ -84,12 +85,12 @@ The `signoff` command does not measure some of the targets, so the project check
 | check | target | script |
 |---|---|---|
 | clock insertion and skew | at most 350 ps and 80 ps from the corner pin, every corner and mode | `tests/clock/insertion_skew.tcl` |
-| clock slew | the SDC's clock-path limit at every clock-tree pin, corner and mode | `tests/clock/clock_slew.tcl` |
-| SLVT share | at most 35% of cells | `tests/vt/slvt_share.py` |
+| clock slew | 60 ps at TT at clock pins (sign-off) | sign-off 53.1 ps at TT; own check 87.3 ps worst against 320 ps at every tree pin | `route-8` |
+| SLVT share | at most 35% of cells | 10.4% of 91,450 logic cells (`tests/vt/slvt_share.py`) | `route-8` |
 | starting utilization and outline | 50% and 1.25:1 | `scripts/check_floorplan.py` (in CI) |
 | no upper metal | no shape on M8, M9 or their vias in the GDS | `tests/gds/no_upper_metal.py` |
 | scan shift | every chain shifts a pattern through | `tests/scan/scan_shift.py` |
-| reset | no control output unknown after reset, four-state Icarus | `tests/xprop/` |
+| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-8` |
 
 ## RTL freeze
 
@@ -106,30 +107,30 @@ report, a review finding or a failing test, named in its commit message. The ben
 
 ## Not done yet
 
-- No run reached SIGNOFF PASS. `route-7` misses setup (-27.0 ps at SS on 12 endpoints), slew (31 pins at SS)
-  and drc (3 V1.S.2 markers in the windows that the deck ran); each is in `signoff/pending` with its cause.
-- Setup: the misses are the design review's T4, `sr_ready` into the enables of cloned clock gates that clock 80
-  ps before the port budget's reference register. The ECO's repair timed the port budgets from a register that
-  the SDC had picked before any parasitics; the stages after the tree now read the SDC again on their parasitics
-  (commit bb8dec6), which no whole run has used yet. A third ECO round by hand on `route-7`'s layout with it
-  reached -10.1 ps on 2 endpoints at sign-off (`runs/route-7.rst`); the flow runs two rounds. Duplicating the enable logic for each group of clones was not tried.
-- Slew: the ECO's repair_design leaves long routed nets over the limit (34 of them in round 2 by its own
-  figures); not traced. With placement as the parasitics source for the nets that the repair changes, a round
-  came out worse (setup -95.9 ps against -33.7 ps), and global routing as the source stopped the repair
-  (`runs/eco-2.rst`).
-- drc: the router does not know V1.S.2, and the 3 markers were not traced.
-- A whole `make signoff` of the final commit from a clean checkout has not run; `route-7` continued `route-5`'s
-  build from the ECO stage, whose stages up to detailed routing had the same sources. The stages after the tree
-  changed since (the SDC read again), so the next run starts at the tree's repair.
+- No run reached SIGNOFF PASS. `route-8` misses slew on 2 pins at SS (323.1 and 321.3 ps) and drc on 1 V1.S.2
+  marker in the windows that the deck ran; each is in `signoff/pending` with its cause.
+- Slew: the ECO's repair_design repairs a slow net on its own figures and times the nets that it builds without
+  wire, so the slew split that follows it sees nothing left. Splitting before repair_design, on the extracted
+  wires, is the next step and has not been tried in a whole run.
+- drc: the V1 spacing table (commit 9961918) changes the seven-layer technology, so the next run starts from
+  synthesis. It was checked with the router's own check on `route-7`'s layout and on a crop (`runs/eco-3.rst`),
+  not in a whole run.
+- The final commit is therefore not the one that `route-8` ran: the technology script and the records came after
+  it.
+- Setup is met on `route-8`, but the ECO's repair reads 15 to 16 ps in every round, and the first two rounds'
+  layouts came out at -58.1 and -49.0 ps, since nets that the repair builds are timed without wire until the next
+  extraction. Three rounds are what closed it. The design review's T4 (clone enables) met timing in this run
+  without a change of its own.
 - T5 (chains stitched before the tree) is open, and holding the tag array and snoop unit to the plan's middle
   column with their compare logic was not tried (a region of their registers alone was rejected,
   `runs/place-6.rst`).
-- CI took 29 minutes on a clean clone of c6f81b5 (34 to 42 on earlier commits) against the 20-minute aim;
-  global placement alone takes about 18.
+- CI took 25 minutes (1,503 s) on a clean clone with the V1 spacing table, against the 20-minute aim; global
+  placement alone takes about 16.
 - The duplicate check still pairs `flow/5_3_eco_route.tcl` with the antenna step of `flow/5_2_route.tcl`,
-  `tests/mutant/snoop_banks.sv` with the wiring of the snoop unit in `rtl/rxe.sv`, and the arrival helper of
-  `flow/clock_trim.tcl` with that of `flow/4_1_cts.tcl`; folding the last would rerun the tree stage, so all three
-  are left as they are.
+  `tests/mutant/snoop_banks.sv` with the wiring of the snoop unit in `rtl/rxe.sv`, the arrival helper of
+  `flow/clock_trim.tcl` with that of `flow/4_1_cts.tcl`, and the bench's stimulus settings blocks with each other;
+  folding the third would rerun the tree stage, and the bench's blocks read more plainly as they are, so all are
+  left.
 - One mutant survives (the snoop buffer gate's reset term). It changes only `sr_data` bytes that carry no meaning
   (no data response in flight), so no test can catch it; `make mutant-proof` proves the mutated unit equal at
   every port that carries meaning (`runs/mutant-1.rst`).
