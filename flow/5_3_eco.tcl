@@ -100,11 +100,12 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 report_eco_timing "after the clock trim"
 
-# Split the nets whose extracted slew stays over the limit
-# With no parasitics source, repair_design counts these misses and then judges each net on its wire load model,
-# which has no wire, so it leaves them: in route-7's rounds they were two-pin nets of 70 to 145 um behind small
-# buffers (5.2 kOhm and 43 fF for 116 um) and scan-enable nets of 15 to 30 clock gates behind wire repeaters.
-# A buffer takes the half of the loads that lies farther from the driver and stands halfway to their centre.
+# Split the nets whose extracted slew is over the limit
+# With no parasitics source, repair_design judges each net on its wire load model, which has no wire: in route-7's
+# rounds it left two-pin nets of 70 to 145 um behind small buffers (5.2 kOhm and 43 fF for 116 um) and scan-enable
+# nets of 15 to 30 clock gates behind wire repeaters, and in route-8 it passed nets whose new parts it timed
+# without wire. So the split runs first, on the extracted wires, and repair_design takes what is left. A buffer
+# takes the half of the loads that lies farther from the driver and stands halfway to their centre.
 proc split_slow_net {name net} {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -179,9 +180,9 @@ proc split_slow_nets {report} {
 # Global routing repaired with scan_en under case analysis, so its net into the clock gates was never buffered.
 # With detailed_routing as the parasitics source it stops with RSZ-0074 as well.
 unset_case_analysis $test_pins
+report_check_types -max_slew -violators > $reports/${eco_output}_slew_split.rpt
+progress "split [split_slow_nets $reports/${eco_output}_slew_split.rpt] nets over the slew limit"
 repair_design
-report_check_types -max_slew -violators > $reports/${eco_output}_slew_left.rpt
-progress "split [split_slow_nets $reports/${eco_output}_slew_left.rpt] nets over the slew limit"
 set_case_analysis 0 $test_pins
 report_eco_timing "after repair_design"
 

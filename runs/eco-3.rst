@@ -160,3 +160,14 @@ repair moved ahead of repair_design and limited to sizing, threshold swaps and p
 (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``). The repair reached +16.2 ps with 9 cells resized,
 the same as the flow's third round, and repair_design after it stopped with RSZ-0074. The order was left as it
 is.
+
+Split ahead of repair_design
+----------------------------
+
+``route-8`` left 2 scan-enable pins at 323.1 and 321.3 ps at SS. Before its third round they read 390 ps, and
+that round's repair_design repaired their net on its own figures, with the new nets timed without wire, so the
+split after it found nothing. One more round was tried by hand on ``route-8``'s final layout with the split moved
+ahead of repair_design, on 12 threads: it split 1 net, added 1 cell, rerouted 4 nets with 0 markers, and the final
+stage read setup +16.2 ps and hold +5.0 ps as before. ``signoff run --only slack,electrical,routing`` then passed
+slew at every corner and mode, met setup and hold (both checks failed only on their pending rows), and passed
+routing. The drc check was not run on it. The flow now splits first.

@@ -150,7 +150,8 @@ Sign-off (``SIGNOFF FAIL``, 25 checks passed) judged the final layout in 35 minu
 
 The two slew misses are scan-enable pins of one tag clock gate and its clone. Before round 3 they read 390 ps.
 That round's repair_design repaired their net on its own figures (2 buffers and 2 resized cells in 4 nets), and
-it times the nets it builds without wire, so the slew split that follows it found nothing left. The marker is a
+it times the nets it builds without wire, so the slew split that followed it found nothing left. The ECO now
+splits first (``eco-3``). The marker is a
 routed ``VIA12`` on the CLK pin stub of ``u_tag_array.gate[85].u_gate.u_icg_clone_1`` (``ICGx8DC``), beside the
 pin's own cut, the cause traced in ``eco-3``. The V1 spacing table that answers it (commit 9961918) came after
 this run.

@@ -109,14 +109,15 @@ report, a review finding or a failing test, named in its commit message. The ben
 
 - No run reached SIGNOFF PASS. `route-8` misses slew on 2 pins at SS (323.1 and 321.3 ps) and drc on 1 V1.S.2
   marker in the windows that the deck ran; each is in `signoff/pending` with its cause.
-- Slew: the ECO's repair_design repairs a slow net on its own figures and times the nets that it builds without
-  wire, so the slew split that follows it sees nothing left. Splitting before repair_design, on the extracted
-  wires, is the next step and has not been tried in a whole run.
+- Slew: in `route-8` the ECO's repair_design repaired a slow net on its own figures and timed the nets that it
+  built without wire, so the slew split after it saw nothing left. The ECO now splits first, on the extracted
+  wires. One round tried that way on `route-8`'s final layout passed slew at every corner (`runs/eco-3.rst`); no
+  whole run has used it yet.
 - drc: the V1 spacing table (commit 9961918) changes the seven-layer technology, so the next run starts from
   synthesis. It was checked with the router's own check on `route-7`'s layout and on a crop (`runs/eco-3.rst`),
   not in a whole run.
-- The final commit is therefore not the one that `route-8` ran: the technology script and the records came after
-  it.
+- The final commit is therefore not the one that `route-8` ran: the technology script, the split order and the
+  records came after it.
 - Setup is met on `route-8`, but the ECO's repair reads 15 to 16 ps in every round, and the first two rounds'
   layouts came out at -58.1 and -49.0 ps, since nets that the repair builds are timed without wire until the next
   extraction. Three rounds are what closed it. The design review's T4 (clone enables) met timing in this run
