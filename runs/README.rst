@@ -181,3 +181,4 @@ Records
 - ``route-7.rst``: two ECO rounds, first run with routing, clocks, hold and insertion passing
 - ``eco-3.rst``: routed slew, repair margins and the V1 corner spacing
 - ``route-8.rst``: first whole run from a clean checkout, three ECO rounds, setup and hold met
+- ``drc-1.rst``: the router's whole-die check on ``route-8``'s final layout, markers that follow the grid

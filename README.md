@@ -85,12 +85,12 @@ The `signoff` command does not measure some of the targets, so the project check
 | check | target | script |
 |---|---|---|
 | clock insertion and skew | at most 350 ps and 80 ps from the corner pin, every corner and mode | `tests/clock/insertion_skew.tcl` |
-| clock slew | 60 ps at TT at clock pins (sign-off) | sign-off 53.1 ps at TT; own check 87.3 ps worst against 320 ps at every tree pin | `route-8` |
-| SLVT share | at most 35% of cells | 10.4% of 91,450 logic cells (`tests/vt/slvt_share.py`) | `route-8` |
+| clock slew | the SDC's clock-path limit at every clock-tree pin, corner and mode | `tests/clock/clock_slew.tcl` |
+| SLVT share | at most 35% of cells | `tests/vt/slvt_share.py` |
 | starting utilization and outline | 50% and 1.25:1 | `scripts/check_floorplan.py` (in CI) |
 | no upper metal | no shape on M8, M9 or their vias in the GDS | `tests/gds/no_upper_metal.py` |
 | scan shift | every chain shifts a pattern through | `tests/scan/scan_shift.py` |
-| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-8` |
+| reset | no control output unknown after reset, four-state Icarus | `tests/xprop/` |
 
 ## RTL freeze
 
