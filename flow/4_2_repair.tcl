@@ -3,7 +3,7 @@
 source $::env(RXE_ROOT)/flow/common.tcl
 set flow_corners {slow typical fast}
 set ::clock_tree_built 1
-load_stage 4_1_cts
+load_stage 4_1_scan_reorder
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

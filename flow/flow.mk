@@ -111,12 +111,15 @@ $(FLOW_BUILD)/3_5_place_dp.odb: $(FLOW_BUILD)/3_4_place_resized.odb $(FLOW_BUILD
 	$(call flow_stage,3_5_place_dp)
 place: $(FLOW_BUILD)/3_5_place_dp.odb
 
-# Clock tree, then setup and hold repair on it
+# Clock tree, the scan chains in leaf order, then setup and hold repair on the tree
 $(eval $(call stamp_rule,4_1_cts,$(RXE_ROOT)/flow/4_1_cts.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_5_place_dp.odb $(FLOW_BUILD)/settings.tcl $(call stamp,4_1_cts)
 	$(call flow_stage,4_1_cts)
+$(eval $(call stamp_rule,4_1_scan_reorder,$(RXE_ROOT)/flow/4_1_scan_reorder.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/4_1_scan_reorder.odb: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_BUILD)/settings.tcl $(call stamp,4_1_scan_reorder)
+	$(call flow_stage,4_1_scan_reorder)
 $(eval $(call stamp_rule,4_2_repair,$(RXE_ROOT)/flow/4_2_repair.tcl $(FLOW_COMMON)))
-$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_BUILD)/settings.tcl $(call stamp,4_2_repair)
+$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_1_scan_reorder.odb $(FLOW_BUILD)/settings.tcl $(call stamp,4_2_repair)
 	$(call flow_stage,4_2_repair)
 cts: $(FLOW_BUILD)/4_2_repair.odb
 
