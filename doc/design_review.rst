@@ -312,9 +312,13 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        often sit under different branches, and each such hop needs about
        100 ps of hold delay at FF.
      - medium
-     - Open. The chains are still stitched before the tree, and the hold
-       repair pays for the hops.
-     - sign-off slack (hold, FF): run ``route-4``
+     - After the tree, the stage ``4_1_scan_reorder`` takes each chain
+       leaf by leaf and keeps its flops, ends and synchronizer pairs. On
+       ``route-8``'s tree the hops between leaves fell from 10,750 to
+       1,337, and the repair after the tree added 290 scan-in hold cells
+       instead of 2,549 (``runs/scan-1.rst``).
+     - trials on ``route-8``'s tree (``scan-1``); sign-off slack (hold,
+       FF): run ``route-4``
    * - T6
      - A level-1 buffer that drives 18 ``ICGx8DC`` clock pins (about 120
        fF) has about 80 ps of transition at SS.

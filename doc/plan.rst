@@ -221,7 +221,10 @@ The design has full scan with eight chains, split by clock domain so that no
 chain mixes ``clk`` and ``reg_clk``. Seven chains hold the ``clk`` flops and
 one holds the few ``reg_clk`` flops of the register port. No chain ends on the
 first stage of a synchronizer. The chains are stitched by the flow, so in the
-RTL ``scan_in`` is not read and ``scan_out`` is 0.
+RTL ``scan_in`` is not read and ``scan_out`` is 0. The flow stitches them by
+position at global placement, and once the clock tree is built it orders each
+``clk`` chain again leaf by leaf, so that few chain neighbours hang on
+different clock leaves and need hold delay (``runs/scan-1.rst``).
 
 Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) behind ``rxe_clock_gate``,
 with the enable on ``ENA`` and ``scan_en`` on the test enable ``SE``. Each

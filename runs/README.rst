@@ -182,3 +182,4 @@ Records
 - ``eco-3.rst``: routed slew, repair margins and the V1 corner spacing
 - ``route-8.rst``: first whole run from a clean checkout, three ECO rounds, setup and hold met
 - ``drc-1.rst``: the router's whole-die check on ``route-8``'s final layout, markers that follow the grid
+- ``scan-1.rst``: scan chains in clock-leaf order after the tree (T5)

@@ -122,9 +122,11 @@ report, a review finding or a failing test, named in its commit message. The ben
   layouts came out at -58.1 and -49.0 ps, since nets that the repair builds are timed without wire until the next
   extraction. Three rounds are what closed it. The design review's T4 (clone enables) met timing in this run
   without a change of its own.
-- T5 (chains stitched before the tree) is open, and holding the tag array and snoop unit to the plan's middle
-  column with their compare logic was not tried (a region of their registers alone was rejected,
-  `runs/place-6.rst`).
+- T5: the chains now take clock-leaf order after the tree (commit 47e52ce). On `route-8`'s tree that took the
+  scan-in hold cells of the repair after the tree from 2,549 to 290 (`runs/scan-1.rst`); no whole run has used
+  it yet.
+- Holding the tag array and snoop unit to the plan's middle column with their compare logic was not tried (a
+  region of their registers alone was rejected, `runs/place-6.rst`).
 - CI took 25 minutes (1,503 s) on a clean clone with the V1 spacing table, against the 20-minute aim; global
   placement alone takes about 16.
 - The duplicate check still pairs `flow/5_3_eco_route.tcl` with the antenna step of `flow/5_2_route.tcl`,
