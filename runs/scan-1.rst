@@ -5,7 +5,7 @@ The design review's T5: the chains are stitched at global placement, before the 
 chain neighbours often hang on different clock leaves, and the hold repair pays for each such hop at the fast
 corner. On ``route-8``'s final layout, ``scripts/hold_cells.tcl`` counts 6,410 hold cells (654.0 um\ :sup:`2`),
 of which 4,047 (413.0 um\ :sup:`2`) delay scan-in paths only. The repair after the tree had already added 2,549
-of those.
+of those. The script runs as ``HOLD_DB=FILE.odb openroad -no_init -exit scripts/hold_cells.tcl``.
 
 Trials
 ------

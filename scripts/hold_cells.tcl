@@ -1,15 +1,13 @@
-# Count the hold cells of a database by what they delay
-# Usage: HOLD_DB=path/to/stage.odb openroad -no_init -exit scripts/hold_cells.tcl
-# A hold cell is a cell that hold repair inserted (its name starts with "hold"). It counts as a scan-in cell when
-# every pin that its chain of hold cells ends on is a scan flop's SI, since such a cell delays only a shift path.
+# Hold cells by what they delay
 
+# Open the database
 if {![info exists ::env(HOLD_DB)] || ![file exists $::env(HOLD_DB)]} {
   error "set HOLD_DB to a database"
 }
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
-# The pins, past any further hold cells, that a hold cell's output reaches
+# Find the pins past a hold cell's chain
 proc ends {inst} {
   set found {}
   set net [[$inst findITerm Y] getNet]
@@ -33,6 +31,9 @@ proc ends {inst} {
   return $found
 }
 
+# Sort the cells that hold repair inserted
+# A cell counts as a scan-in cell when every pin that its chain of hold cells ends on is a scan flop's SI, since it
+# then delays only a shift path.
 set counts [dict create scan 0 other 0]
 set areas [dict create scan 0.0 other 0.0]
 foreach inst [$block getInsts] {
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
   dict incr counts $kind
   dict set areas $kind [expr {[dict get $areas $kind] + $area}]
 }
+# Report the counts
 set total [expr {[dict get $counts scan] + [dict get $counts other]}]
 if {$total == 0} {
   error "no hold cell in $::env(HOLD_DB)"
