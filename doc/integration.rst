@@ -1,10 +1,10 @@
 Integration
 ===========
 
-The ``rxe`` block is delivered as a hard macro: one flat level with 14 SRAM
-macros, built on ASAP7 with the metal stack cut at M7 and closed at 850 MHz
-(1,176 ps) at the slow corner. You place one block for each coherent link
-port, with its link channels facing the link layer on the west and its
+The ``rxe`` block is delivered as a hard macro. It is one flat level with 14
+SRAM macros, built on ASAP7 with the metal stack cut at M7 and closed at
+850 MHz (1,176 ps) at the slow corner. You place one block for each coherent
+link port, with its link channels facing the link layer on the west and its
 device-cache channels facing the device cache on the east neighbour. This
 document gives what you need to place, connect, power and time it. What the
 block does at its ports is specified in the interface document.
@@ -13,11 +13,11 @@ Outline and pins
 ----------------
 
 The die is 237.06 x 192.24 um with its origin at the southwest corner. You
-place it in R0, so that each channel faces its neighbour. Every signal pin
-sits on the die edge. Pins on the west and east edges are on M4, and pins on the south
-edge are on M5. The north edge has no pin. The pins of each group are spread
-within the span below, in the order given, and the abstract holds their exact
-positions.
+place it in R0, so that each channel faces its neighbour. Every signal pin sits
+on the die edge. Pins on the west and east edges are on M4, and pins on the
+south edge are on M5. The north edge has no pin. The pins of each group are
+spread within the span below, in the order given, and the abstract holds their
+exact positions.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +108,8 @@ accelerator's clock spine ends. ``reg_clk`` (100 MHz) enters on the south edge
 and is asynchronous to ``clk``, so the two need no balancing.
 
 The block's own tree carries ``clk`` from the pin to its registers and macros.
-Its insertion delay and skew were measured from the corner pin on the routed
-layout of run ``route-8``:
+The table gives its insertion delay and skew, measured from the corner pin on
+the routed layout of run ``route-8``.
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +129,9 @@ layout of run ``route-8``:
      - 350 ps insertion, 80 ps skew
 
 Both are within their limits. The insertion at SS is 3.6 ps under the limit,
-so the spine has little room left on this side. The timing models carry the tree as the
-clock pin's minimum and maximum clock-tree path, and every arc in them already
-includes it.
+so the spine has little room left on this side. The timing models carry the
+tree as the clock pin's minimum and maximum clock-tree path, and every arc in
+them already includes it.
 
 Port budgets
 ------------
@@ -233,7 +233,7 @@ together with the engine.
    * - 1
      - home
      - While a snoop of this port for a line is outstanding, hold no request
-       from this port for that line: drop every request for it that is not
+       from this port for that line. Drop every request for it that is not
        yet granted, and every one received until the response's last beat is
        accepted, and send no grant for a dropped request.
    * - 2
@@ -280,16 +280,17 @@ bank mask macros. The block was analysed with each rail fed at one point in
 every 40 x 40 um cell of a regular array, on the M7 strap nearest the cell's
 centre, which gives 30 points a rail. ``VDD`` is fed at x = 20, 60, 100, 140,
 180 and 218 um, and ``VSS`` at x = 19.328, 59.328, 99.328, 139.328, 179.328
-and 219.328 um, both at y = 20, 60, 100, 140 and 176.12 um. The list stands in ``signoff/rxe.power.toml``, written from
-the final layout by ``scripts/power_sources.py``. Your bumps or straps above
-the block must feed at least these points.
+and 219.328 um, both at y = 20, 60, 100, 140 and 176.12 um. The list is kept
+in ``signoff/rxe.power.toml``, which ``scripts/power_sources.py`` writes from
+the final layout. Your bumps or straps above the block must feed at least
+these points.
 
 Sign-off measured the static drop of run ``route-8`` (its final layout) at
-116.9 mW, the power of the testbench's workload at the typical corner with
-extracted parasitics (``route-4``, without the ECO, gave the same drops at 117
-mW). It adds the requirements' estimates
-of 3 mW for each 64x256 macro and 2 mW for each two-port macro (32 mW in all)
-to each macro's own Liberty power.
+116.9 mW, which is the power of the testbench's workload at the typical corner
+with extracted parasitics. Run ``route-4``, without the ECO, gave the same
+drops at 117 mW. Sign-off adds the requirements' estimates of 3 mW for each
+64x256 macro and 2 mW for each two-port macro (32 mW in all) to each macro's
+own Liberty power.
 
 .. list-table::
    :header-rows: 1
@@ -316,16 +317,16 @@ The block uses M1 to M7 only. The technology is built at the start of every
 flow run by ``scripts/make_tech7.py``, which writes a copy of the ASAP7
 platform into the build folder. It removes the layers V7, M8, V8, M9, V9 and
 Pad, the vias VIA78, VIA89 and VIA9Pad and the via rules M8_M7, M9_M8 and
-Pad_M9 from the technology LEF, and it gives V1 a spacing table for the
-router: 0.023 um between cuts whose projections neither overlap nor touch, 0.018
-um otherwise, the corner spacing of the kit's rule V1.S.2, which the LEF's
-single V1 spacing leaves out. It also removes the lines for those layers
-from the RC settings (``setRC.tcl``), the routing tracks and the KLayout layer
-map and layer properties. Every other file of the kit, such as the cell LEF,
-Liberty, GDS and the extraction rules, is linked unchanged. The script stops
-if the technology LEF, the RC settings or the layer map still name a removed
-layer, if it removes another number of lines or entries than it expects, or
-if the routing layers are not exactly M1 to M7.
+Pad_M9 from the technology LEF. It gives V1 a spacing table for the router,
+with 0.023 um between cuts whose projections neither overlap nor touch and
+0.018 um otherwise. The table carries the corner spacing of the kit's rule
+V1.S.2, which the LEF's single V1 spacing leaves out. It also removes the lines
+for those layers from the RC settings (``setRC.tcl``), the routing tracks and
+the KLayout layer map and layer properties. Every other file of the kit, such
+as the cell LEF, Liberty, GDS and the extraction rules, is linked unchanged.
+The script stops if the technology LEF, the RC settings or the layer map still
+name a removed layer, if it removes another number of lines or entries than it
+expects, or if the routing layers are not exactly M1 to M7.
 
 Every flow stage and view uses this copy. ``flow/config.mk`` sets the
 platform folder to it, so synthesis and the flow's settings (technology LEF,
@@ -345,8 +346,8 @@ run ``route-3``.
 Views
 -----
 
-The views are written from the final database and the SPEF that the final
-stage extracts, into ``build/flow/views/``:
+The flow writes the views below into ``build/flow/views/``, from the final
+database and the SPEF that the final stage extracts.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +358,9 @@ stage extracts, into ``build/flow/views/``:
    * - ``rxe.gds``
      - the routed layout as streamed, with shapes on M1 to M7 only
    * - ``rxe.lef``
-     - the abstract: outline, signal pins with their layers, ``VDD`` and
-       ``VSS`` on their M7 straps, and obstructions on M1 to M7 (and on the
-       threshold implant layers) over the block
+     - the abstract, with the outline, the signal pins and their layers,
+       ``VDD`` and ``VSS`` on their M7 straps, and obstructions on M1 to M7
+       (and on the threshold implant layers) over the block
    * - ``rxe_SS.lib``, ``rxe_TT.lib``, ``rxe_FF.lib``
      - the late timing model of the functional mode at each corner, for setup
    * - ``rxe_SS_early.lib``, ``rxe_TT_early.lib``, ``rxe_FF_early.lib``
@@ -433,8 +434,8 @@ Note the following limits of the models when you time the top with them:
   ``route-4`` the buffers of ``sr_valid`` and ``wb_valid`` stood about 120
   and 136 um from their pins, and for them the late model was 4.3 to 6.7 ps
   optimistic and the early model 4.4 to 7.2 ps pessimistic at SS and FF. The
-  flow now places every port buffer beside its pin (run ``place-7``: within
-  3.4 um at detailed placement), and the models of a routed layout built that
+  flow now places every port buffer beside its pin (within 3.4 um at detailed
+  placement in run ``place-7``), and the models of a routed layout built that
   way have not yet been checked.
 * The early model's output slews are those of the late paths, so the gates
   that you connect to an output see the late slew in a hold check.
@@ -466,8 +467,8 @@ them:
 Open items
 ----------
 
-The block is not signed off. The checks that still fail are listed in
-``signoff/pending``, each with its cause:
+The block is not signed off. The checks that still fail are listed below,
+and in ``signoff/pending`` with their causes.
 
 .. list-table::
    :header-rows: 1
@@ -481,15 +482,26 @@ The block is not signed off. The checks that still fail are listed in
        ``route-8``
    * - drc
      - 1 V1.S.2 marker (corner-to-corner V1 spacing) on ``route-8``, a via
-       on a clock gate's CLK pin stub; the technology now gives the router
-       that spacing, and no whole run has used it yet
+       on a clock gate's CLK pin stub. The technology now gives the router
+       that spacing, and no whole run has used it yet.
 
-Setup and hold are met at every corner on ``route-8`` (+16.2 ps at SS, +5.0
-ps at FF), and the clock checks, routing and the clock insertion pass on it.
+The following checks pass on ``route-8``.
 
-The views of ``route-8`` pass their check: pins agree and 44 port paths of
-the models lie within 0.38 ps of flat timing at SS and FF.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-Sign-off's static IR drop passes on the routed layout of ``route-8`` (2.41%
-on VDD and 2.45% on VSS at 116.9 mW), and the own clock-slew check passes on
-it.
+   * - check
+     - result on ``route-8``
+   * - setup and hold
+     - met at every corner, with setup slack +16.2 ps at SS and hold slack
+       +5.0 ps at FF
+   * - clock checks, routing, clock insertion
+     - pass
+   * - views
+     - pass, with the pins in agreement and 44 port paths of the models
+       within 0.38 ps of flat timing at SS and FF
+   * - static IR drop (sign-off)
+     - pass on the routed layout, with the drops and power given under Power
+   * - project's own clock-slew check
+     - pass

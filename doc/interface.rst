@@ -10,8 +10,8 @@ into the device cache once it is owned. The home snoops the engine on the west
 edge, and the engine answers from its entries. Control, status and counters
 are reached through a register port on a separate clock.
 
-This document gives what you see at the ports and registers. It is written so
-that a testbench and a reference model can be built from it alone.
+This document gives what you see at the ports and registers, so that you can
+build a testbench and a reference model from it alone.
 
 Conventions
 -----------
@@ -28,8 +28,7 @@ byte ``i`` and mask bit ``i`` enables or marks it. Data bytes whose mask bit is
 0 carry no meaning on any channel.
 
 A cycle is one period of ``clk`` unless the register port is meant, where it
-is one period of ``reg_clk``. A transfer happens in the cycle in which valid
-and ready are both high. When this document says "cycle n", it counts in
+is one period of ``reg_clk``. When this document says "cycle n", it counts in
 ``clk`` cycles from the cycle named.
 
 Ports
@@ -382,25 +381,25 @@ anything, the engine's valids included.
 Stores
 ------
 
-A store line is two transfers on ``st_``: beat 0 (``st_addr[5]`` = 0), then
-beat 1 (``st_addr[5]`` = 1), with equal ``st_addr[45:6]``. The two beats are
-consecutive transfers. Idle cycles may come between them, but no beat of
-another line may. A beat may have ``st_mask`` = 0, and so may both beats of a
-line. The engine can take one beat a cycle.
+A store line is sent as two transfers on ``st_``, beat 0 (``st_addr[5]`` = 0)
+followed by beat 1 (``st_addr[5]`` = 1), with equal ``st_addr[45:6]``. The two
+beats are consecutive transfers. Idle cycles may come between them, but no beat
+of another line may. A beat may have ``st_mask`` = 0, and so may both beats of
+a line. The engine can take one beat a cycle.
 
 Each accepted beat goes into an input flop and is written into the store
 queue in the next cycle. ``st_ready`` comes from a flop. It is low from the
 cycle after the queue holds 64 lines, counting a line from the write of its
 first beat, until the cycle after the head has read a line out of the queue.
 
-The engine takes ``st_`` transfers in pairs: the first transfer after reset
+The engine takes ``st_`` transfers in pairs. The first transfer after reset
 opens a pair, the next one closes it, and so on. A transfer whose
 ``st_addr[5]`` does not match its place in the pair (0 for the first, 1 for
 the second) sets ERROR[2] and is still written as the beat of its place.
 The line address of the pair is that of its first transfer, and the line
 address of the second transfer is not checked.
 
-Stores to one line are merged in the order they are accepted: where a later
+Stores to one line are merged in the order they are accepted. Where a later
 store enables a byte, it replaces the byte of an earlier one. The order in
 which different lines reach the device cache is free.
 
@@ -408,16 +407,16 @@ Ownership and writeback
 -----------------------
 
 The engine keeps store lines in a queue of 64 lines and looks at them in
-arrival order. For each line one of the following happens:
+arrival order. For a line that has no entry and no query in flight, the engine
+sends a query on ``oq_``. Otherwise one of the following happens:
 
-* If an entry for the line exists and is pending or granted, the store is
-  linked to it. No query is sent.
+* If the entry for the line is pending or granted, the store is linked to it,
+  and no query is sent.
 * If the entry for the line is writing back, the store waits until the
   writeback ends, and the line is then handled afresh.
 * If a query for the line is in flight, the store waits for its answer. After
   a not-owned answer it links to the new entry. After an owned answer it sends
   a query of its own.
-* Otherwise the engine sends a query on ``oq_``.
 
 An owned answer means that the device cache owns the line and has taken one
 pin on it for this store line. The store line is then written to the device
@@ -434,15 +433,15 @@ address and id, and waits for a grant on ``gt_`` that names its id. Stores
 linked to the entry are merged into its bank while it waits. Once the entry is
 granted and every store linked to it has been merged, its line is written to
 the device cache (``wb_pinned`` = 0) with ``wb_mask`` giving the bytes held,
-and the entry frees when the last beat is accepted. ``wb_mask`` shows only
+and the entry frees after the last beat is accepted. ``wb_mask`` shows only
 bytes that a store has merged. A beat into which no store has merged has
 ``wb_mask`` = 0, whatever the mask macro holds.
 
-A writeback is two transfers on ``wb_``: beat 0 with ``wb_last`` = 0, then
-beat 1 with ``wb_last`` = 1, with equal ``wb_addr`` and ``wb_pinned``. While
-``wb_ready`` is high, beat 1 follows beat 0 in the next cycle, and no beat of
-another line comes between them in any case. Writes of one line leave in the
-order of the stores that they carry.
+A writeback is sent as two transfers on ``wb_``, beat 0 with ``wb_last`` = 0
+followed by beat 1 with ``wb_last`` = 1, with equal ``wb_addr`` and
+``wb_pinned``. While ``wb_ready`` is high, beat 1 follows beat 0 in the next
+cycle, and no beat of another line comes between them in any case. Writes of
+one line leave in the order of the stores that they carry.
 
 The writeback stage holds up to four granted lines, one from each bank, and
 one pinned line from the head, and offers them on ``wb_`` in round-robin
@@ -585,20 +584,20 @@ ready to leave, those that wait for a writeback, those with data and the one
 in the ``sr_`` output stage. A snoop accepted in cycle n is matched in cycle
 n + 1 and registered with its outcome in cycle n + 2.
 
-``sn_ready`` comes from a flop and is high in the first cycle after reset. In
-any later cycle c it is high when S + R + 1 is 8 or less, where S is the
-number of snoops accepted in cycle c - 2 or earlier whose response's last
-beat was not accepted before cycle c, and R is 1 when ``sn_ready`` was high in
-cycle c - 1. While responses carry no data and leave as soon as they are
-offered, ``sn_ready`` stays high.
+``sn_ready`` comes from a flop. While responses carry no data and leave as
+soon as they are offered, it stays high. It is high in the first cycle after
+reset, and in any later cycle c it is high when S + R + 1 is 8 or less, where
+S is the number of snoops accepted in cycle c - 2 or earlier whose response's
+last beat was not accepted before cycle c, and R is 1 when ``sn_ready`` was
+high in cycle c - 1.
 
-A response without data that waits for nothing is offered (``sr_valid``
-high) in cycle n + 3 when, in cycle n + 2, the ``sr_`` stage is empty or its
-beat is accepted, and no other response or second beat is waiting to leave.
-Otherwise it waits in a slot and is offered from cycle n + 4 on. Responses that are ready leave
-oldest first, by the order in which their snoops were accepted. A response
-that waits for a writeback whose last beat is accepted in cycle t is offered
-in cycle t + 2 at the earliest.
+A response without data that waits for nothing is offered (``sr_valid`` high)
+in cycle n + 3 when, in cycle n + 2, the ``sr_`` stage is empty or its beat is
+accepted, and no other response or second beat is waiting to leave. Otherwise
+it waits in a slot and is offered from cycle n + 4 on. Responses that are ready
+leave oldest first, by the order in which their snoops were accepted. A
+response that waits for a writeback whose last beat is accepted in cycle t is
+offered in cycle t + 2 at the earliest.
 
 Responses with data are served one at a time. The line is read from its bank
 once every merge issued before the match has been written, and its two beats
@@ -726,9 +725,9 @@ The register port uses a four-phase handshake in the ``reg_clk`` domain:
 
 The master must keep ``rg_we``, ``rg_addr`` and ``rg_wdata`` unchanged while
 ``rg_req`` or ``rg_ack`` is high, and may raise ``rg_req`` again once
-``rg_ack`` is low. The engine keeps ``rg_ack`` and ``rg_rdata`` unchanged
-until ``rg_req`` falls. Each rise of ``rg_req`` gives exactly one access.
-``rg_ack`` stays high until ``rg_req`` falls, however long that takes.
+``rg_ack`` is low. The engine keeps ``rg_ack`` high and ``rg_rdata``
+unchanged until ``rg_req`` falls, however long that takes. Each rise of
+``rg_req`` gives exactly one access.
 
 The round trip is set by the crossing. With ``clk`` running at 850 MHz,
 ``rg_ack`` rises at the fifth rising edge of ``reg_clk``, counting as the
@@ -738,23 +737,23 @@ meets a main reset of minimum length is acknowledged by the seventh edge. A
 synchronizer in silicon can take one edge more, so the master must wait for
 ``rg_ack`` and not count edges.
 
-The crossing works as follows. The ``reg_clk`` side registers ``rg_req`` and
-forwards a request level through a two-flop synchronizer into ``clk``. The
-address, write enable and write data stay in ``reg_clk`` flops and are read
-in ``clk`` only while the synchronized request is high, which is safe because
-the master holds them stable. The ``clk`` side performs the access once for
-each rise of the request level, holds the read data in ``clk`` flops and
-raises an acknowledge level, which crosses back through a two-flop
-synchronizer. The ``reg_clk`` side captures the read data when the
-synchronized acknowledge is high and drives ``rg_ack`` from a flop. It starts
-a new transfer only when the synchronized acknowledge is low.
+In the crossing, the ``reg_clk`` side registers ``rg_req`` and forwards a
+request level through a two-flop synchronizer into ``clk``. The address, write
+enable and write data stay in ``reg_clk`` flops and are read in ``clk`` only
+while the synchronized request is high, which is safe because the master holds
+them stable. The ``clk`` side performs the access once for each rise of the
+request level, holds the read data in ``clk`` flops and raises an acknowledge
+level, which crosses back through a two-flop synchronizer. The ``reg_clk`` side
+captures the read data when the synchronized acknowledge is high and drives
+``rg_ack`` from a flop. It starts a new transfer only when the synchronized
+acknowledge is low.
 
 Throughput
 ----------
 
-The figures below are those that the testbench measures. Each holds over a
-window in which its input is offered at full rate and the conditions listed
-are met.
+The testbench measures the figures below, each counted in events per 1,000
+cycles of ``clk``. Each holds over a window in which its input is offered at
+full rate and the conditions listed are met.
 
 .. list-table::
    :header-rows: 1
@@ -781,8 +780,6 @@ are met.
      - Consecutive store lines go to one line that the device cache does not
        own, and are coalesced at the head. ``wb_ready`` is high.
 
-Each figure is counted in events per 1,000 cycles of ``clk``.
-
 The store rate rests on the entry count and the bank port. At one line every
 two cycles, each to a new line, an entry is allocated every two cycles and is
 held until its writeback ends, so the 96 entries of the default size cover a
@@ -806,6 +803,7 @@ beat that merges into bytes already held needs a read before its write, so
 such a line costs the bank four port cycles, and a stream in which every line
 does so is accepted at one line every four cycles (250 lines per 1,000
 cycles), less whatever writebacks and snoop data take from that bank.
+
 The head's line register merges consecutive store lines of one entry into a
 single bank write. A run of consecutive lines to one line therefore costs four
 port cycles in all, and is accepted at the full rate of one line every two
@@ -823,8 +821,8 @@ one every two cycles at most.
 Meeting cases
 -------------
 
-Where two events can meet on one line, entry or channel, the outcome is as
-follows.
+The table gives the outcome wherever two events can meet on one line, entry
+or channel.
 
 .. list-table::
    :header-rows: 1
@@ -1096,17 +1094,17 @@ Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``reg_clk`` side returns to idle, with ``rg_ack`` and its request level
-low. The ``clk`` domain keeps running, with its registers unchanged. It
-ignores the request level while ``reg_rst_n`` is low, because the ``reg_clk``
-side takes two of its own edges to reset, and its acknowledge level falls once
-it sees the reset or the request level low. A transfer in
-flight is abandoned. Its access has been performed once or not at all, and
-the master must start the transfer again after the reset. ``clk`` must run
-during a register-port reset, because its minimum length counts on the
-``clk`` side lowering its acknowledge level, which takes about three cycles
-of ``clk``. If ``rg_req`` is high in the first ``reg_clk`` cycle after
-the reset ends, it is taken as a new request. The ``reg_clk`` side forwards it
-once the acknowledge level of any abandoned transfer has fallen.
+low. The ``clk`` domain keeps running, with its registers unchanged. It ignores
+the request level while ``reg_rst_n`` is low, because the ``reg_clk`` side
+takes two of its own edges to reset, and its acknowledge level falls once it
+sees the reset or the request level low. A transfer in flight is abandoned. Its
+access has been performed once or not at all, and the master must start the
+transfer again after the reset. ``clk`` must run during a register-port reset,
+because its minimum length counts on the ``clk`` side lowering its acknowledge
+level, which takes about three cycles of ``clk``. If ``rg_req`` is high in the
+first ``reg_clk`` cycle after the reset ends, it is taken as a new request. The
+``reg_clk`` side forwards it once the acknowledge level of any abandoned
+transfer has fallen.
 
 Both resets
 ~~~~~~~~~~~

@@ -13,8 +13,8 @@ The block is one flat level, ``rxe``, with 14 SRAM macros. The requirements
 estimate it at about 50,000 placed cells, and the first synthesis counts about
 75,500 (see Size). A partition would cut the path from the snoop input to the
 tags, and with it the race between a grant and a snoop, so none is used.
-What you see at the ports and registers is given in the interface document,
-and this document covers how the block is built.
+This document describes how the block is built, and the interface document
+gives what you see at its ports and registers.
 
 Units and pipeline
 ------------------
@@ -112,21 +112,44 @@ Size
 ----
 
 ``POT_ENTRIES`` sets the entries in each bank, and the requirements accept
-24 to 32. The first synthesis of the RTL, in the flow's synthesis step with
-the slow-corner libraries, counted 84,233 cells with 18,889 flops at 32, and
-75,487 cells with 17,153 flops at 24, for 19,717 um\ :sup:`2` including the
-macros. The default is 24, the size that comes nearest the requirements'
-estimate of 50,000 cells. Registering every bank macro input and the head's
-store-queue read, which the first placed run called for, added about 1,600
-flops. At 24 entries the synthesis of the RTL with the registered lookup
-compares and the restructured snoop responses counts 79,575 cells with
-18,794 flops, and the routed block holds 98,105 logic cells once scan,
-the clock tree and hold repair are in (see the run records). The block is
-therefore 60 to 100% above the estimate.
-Most of the cells go to the tag array's two 40-bit match ports (snoop and
-lookahead) over every entry, to the writeback stage, which holds up to four
-granted lines and a pinned one, and to the snoop data path. The range 24 to 32
-is kept, and no logic is added or removed to reach a size.
+24 to 32. The default is 24, the size that comes nearest the requirements'
+estimate of 50,000 cells. The first synthesis of the RTL ran in the flow's
+synthesis step with the slow-corner libraries, and the later counts are taken
+from the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 24 16
+
+   * - netlist
+     - ``POT_ENTRIES``
+     - cells
+     - flops
+   * - first synthesis of the RTL
+     - 32
+     - 84,233
+     - 18,889
+   * - first synthesis of the RTL
+     - 24
+     - 75,487 (19,717 um\ :sup:`2` including the macros)
+     - 17,153
+   * - synthesis of the RTL with the registered lookup compares and the
+       restructured snoop responses
+     - 24
+     - 79,575
+     - 18,794
+   * - routed block, with scan, the clock tree and hold repair
+     - 24
+     - 98,105 logic cells
+     -
+
+Registering every bank macro input and the head's store-queue read, which the
+first placed run called for, added about 1,600 flops. The counts put the
+block 60 to 100% above the estimate. Most of the cells go to the tag array's
+two 40-bit match ports (snoop and lookahead) over every entry, to the
+writeback stage, which holds up to four granted lines and a pinned one, and to
+the snoop data path. The range 24 to 32 is kept, and no logic is added or
+removed to reach a size.
 
 With 24 entries a bank, the 96 entries cover a grant latency of up to
 192 cycles at the full store rate (see Interface, Throughput).
@@ -134,8 +157,8 @@ With 24 entries a bank, the 96 entries cover a grant latency of up to
 Clocks
 ------
 
-``clk`` (850 MHz, 1.176 ns) enters at the southwest corner, where the link's
-clock spine ends. ``reg_clk`` (100 MHz) enters on the south edge and is
+``clk`` (850 MHz, 1.176 ns) enters at the southwest corner, where the
+accelerator's clock spine ends. ``reg_clk`` (100 MHz) enters on the south edge and is
 asynchronous to ``clk``. The two are timed as unrelated clocks, and each path
 between them passes through a two-flop synchronizer or is a held value
 qualified by one (see Interface, Handshake).
@@ -182,10 +205,11 @@ The insertion budget at the slow corner follows from the stages. The pin and
 the trunk take about 45 ps (one repeater, 200 um of wide wire), the five
 levels 30 to 45 ps each, and a leaf gate or buffer 20 to 55 ps with its wire
 to the registers. That puts the latest leaf near 330 ps and leaves about 20 ps
-of the 350 ps. This is a budget: on placement parasitics, which give every
-clock net thin M5, the latest leaf of run ``route-4`` read 395 ps, and on its
-routed layout the latest register read 376.7 ps, behind a 30 ps balancing pad. Balancing moves the early leaves up to the
-latest and adds nothing to it. Every clock net is routed on M5 to M7. The
+of the 350 ps. This is a budget only. On placement parasitics, which give
+every clock net thin M5, the latest leaf of run ``route-4`` read 395 ps, and
+on its routed layout the latest register read 376.7 ps, behind a 30 ps
+balancing pad. Balancing moves the early leaves up to the latest and adds
+nothing to it. Every clock net is routed on M5 to M7. The
 ``reg_clk`` tree, 49 registers by the south pins, is left to the tree builder.
 
 The macros' clock pins hang on the register tree, not on a separate macro tree,
@@ -316,8 +340,8 @@ sizes the core in the same way, so the core follows the design. Scan flops are
 larger than the plain flops counted above, so the core it sets is somewhat
 larger.
 
-The free area is 39,850 - 8,799 = 31,050 um\ :sup:`2`, so the cells fill about
-36% of it on average. Each region is held to a cell density of about
+The free area is 39,850 - 8,799 = 31,050 um\ :sup:`2`, so the cells fill
+about 36% of it on average. Each region is held to a cell density of about
 70%, which leaves room for scan, the clock tree and repair to grow the cells.
 
 .. code-block:: text

@@ -23,7 +23,7 @@ Running the models
 
 The models need the Debian package ``rumur``, which provides ``rumur`` and
 ``murphi2murphi``. The make targets install nothing, and a missing tool fails
-the run. From the top of the checkout you run:
+the run. You run the models from the top of the checkout:
 
 .. code-block:: sh
 
@@ -33,11 +33,11 @@ the run. From the top of the checkout you run:
 Each run copies its model to ``build/model/``, sets the constants it changes,
 generates the checker with ``rumur --threads 4``, compiles it with
 ``cc -O2 -mcx16 ... -lpthread`` and runs it under ``timeout 300``. A run prints
-its steps as it goes and ends with one ``PASS`` or ``FAIL`` line. The
-checker's full output, including any counterexample trace, stays in
+its steps as it goes and ends with one ``PASS`` or ``FAIL`` line. You find the
+checker's full output, including any counterexample trace, in
 ``build/model/NAME.log``. You can change the thread count and the time limit
-with ``MODEL_THREADS`` and ``MODEL_TIMEOUT``. The runs of one target go one after
-another, so a target never uses more than ``MODEL_THREADS`` threads.
+with ``MODEL_THREADS`` and ``MODEL_TIMEOUT``. The runs of one target go one
+after another, so a target never uses more than ``MODEL_THREADS`` threads.
 
 A passing run must end with "No error found", which includes every invariant,
 every cover property and, where the run keeps it, the liveness property. A
@@ -57,10 +57,13 @@ at a time, and the checker tries every order of steps.
    * - agent
      - state held
    * - engine
-     - per entry its state (free, pending, granted, writing back), line, count
-       of linked stores, merged data, request-needed, live request and snoop
-       hold; the store queue with each store's lookup stage; the ``rq_`` output
-       stage; one snoop response slot per line; the ``wb_`` output stage
+     - * per entry, its state (free, pending, granted, writing back), line,
+         count of linked stores, merged data, request-needed, live request and
+         snoop hold
+       * the store queue, with each store's lookup stage
+       * the ``rq_`` output stage
+       * one snoop response slot per line
+       * the ``wb_`` output stage
    * - home
      - owner of each line (home, this port, other agent), its snoop of each
        line, its memory, and the live requests of this port
@@ -75,12 +78,12 @@ when home rule 3 is taken out. The home keeps rule 1 in the form that the
 interface specification gives it. When it presents a snoop, it drops the
 requests of this port for that line that it holds and has not granted, and it
 drops every request for the line that reaches it before the snoop's response.
-A request accepted on ``rq_`` in the cycle in which the response's last beat is
-accepted is ordered before that response on the link, so it is dropped too. The
-home may snoop any line at any time, whether or not it granted the line to this
-port, but never has two snoops of one line outstanding. A snoop response without
-data for a line granted to this port makes the home recall the line from the
-device cache, which gives it up once it holds no pin.
+A request accepted on ``rq_`` in the cycle in which the response's last beat
+is accepted is ordered before that response on the link, so it is dropped too.
+The home may snoop any line at any time, whether or not it granted the line to
+this port, but never has two snoops of one line outstanding. A snoop response
+without data for a line granted to this port makes the home recall the line
+from the device cache, which gives it up once it holds no pin.
 
 A message that the receiving state does not expect stops the checker with an
 error, for example a grant to an entry that is not pending on the granted line,
@@ -114,9 +117,9 @@ Pipeline model
 
 One rule of the pipeline model is one clock cycle. In every cycle the
 environment chooses whether a store line arrives (either line, with one of two
-beat masks), whether the home presents a grant for a live request and a snoop of
-either line, and the levels of ``rq_ready``, ``sr_ready`` and ``wb_ready``. The
-engine itself is deterministic. Its state is:
+beat masks), whether the home presents a grant for a live request and a snoop
+of either line, and the levels of ``rq_ready``, ``sr_ready`` and ``wb_ready``.
+The engine itself is deterministic, and holds the state below.
 
 .. list-table::
    :header-rows: 1
@@ -150,12 +153,12 @@ The tag array applies the events of one cycle to an entry in this order: grant
 from the ``gt_`` flop, lookahead link or allocation, merge issued by the line
 register, snoop match from the ``sn_`` flop, writeback commit. The snoop match
 and the lookahead compare against the tags at the start of the cycle. The bank
-performs an entry's accesses in the order they are issued, so the model performs
-each access in the cycle that issues it. A line is two beats of one byte each,
-and a data byte carries the line and the version of the store that wrote it, or
-a mark for a byte that no store wrote. The banks start with that mark in every
-data row and every mask bit set, which is the worst case of random contents
-after power-up or a reset.
+performs an entry's accesses in the order they are issued, so the model
+performs each access in the cycle that issues it. A line is two beats of one
+byte each, and a data byte carries the line and the version of the store that
+wrote it, or a mark for a byte that no store wrote. The banks start with that
+mark in every data row and every mask bit set, which is the worst case of
+random contents after power-up or a reset.
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +176,9 @@ after power-up or a reset.
 
 Three stores are the least at which two of the cases occur: a staged copy that
 goes stale while a pinned line holds ``wb_``, and a snoop of a granted entry
-before its first merge. The liveness check at three stores took longer than five
-minutes, so ``make model`` runs the pipeline model twice: at three stores with
-the liveness property removed, and at two stores with it.
+before its first merge. The liveness check at three stores took longer than
+five minutes, so ``make model`` runs the pipeline model twice, once at three
+stores without the liveness property and once at two stores with it.
 
 Checks
 ------
@@ -224,7 +227,7 @@ The models leave out the following, which other checks have to cover:
   any eviction by the device cache
 - more than two lines and two entries, bank selection beyond two banks, and
   the store queue's full depth
-- data width: one byte per beat, two beats a line
+- data width (one byte per beat, two beats a line)
 - timing of the link to the home (the pipeline model delivers at once), of the
   ownership answer (one cycle after the query) and of bank port arbitration
 - the resets, the register port and the error bits (the model stops on any
@@ -234,9 +237,10 @@ The models leave out the following, which other checks have to cover:
 Results
 -------
 
-The runs below were made with ``make model`` and ``make model-faults`` on a 15-core
-machine with four checker threads and GCC 12.4. Counts vary a little from run to
-run with more than one thread, and fault runs stop at the first error found.
+The runs below were made with ``make model`` and ``make model-faults`` on a
+15-core machine with four checker threads and GCC 12.4. Counts vary a little
+from run to run with more than one thread, and fault runs stop at the first
+error found.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +274,9 @@ Counterexamples with a fix taken out
 ------------------------------------
 
 Every fault run below failed as expected. The trace is the short path that the
-checker printed, described in words. With several threads the checker may print
-another path of the same kind on another run. The last column names the testbench test
-that replays it.
+checker printed, described in words. With several threads the checker may
+print another path of the same kind on another run. The last column names the
+testbench test that replays it.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +328,10 @@ that replays it.
    * - ``FIX_OWN_QUERY``
      - R4
      - pinned write to a line that holds no pin
-     - Two stores to line 0, which the device cache owns. The second follows the
-       first one's lookup and takes its owned answer without a query of its own.
-       The first pinned write releases the only pin, and the second write finds
-       none.
+     - Two stores go to line 0, which the device cache owns. The second
+       follows the first one's lookup and takes its owned answer without a
+       query of its own. The first pinned write releases the only pin, and the
+       second write finds none.
      - ``pinned_lines``
    * - ``HOME_RULE_3``
      - S3
@@ -415,7 +419,8 @@ here. Decisions 1, 3, 4 and 5 are backed by the fault runs above.
    accepted before the snoop stays live, and the snoop's setting of
    request-needed sends a second one (``HOME_RULE_1_HELD`` above). With the
    strong form, a snoop that finds its entry pending leaves it with no live
-   request and with request-needed set, as the plan's snoop table says.
+   request and with request-needed set, as the snoop table of the interface
+   specification (Snoops) says.
 2. The home drops a request accepted on ``rq_`` in the snoop's acceptance cycle
    or in its match cycle, while the hold bit is set only at the match. The
    engine needs no extra term for this, because the match sets request-needed
@@ -426,9 +431,12 @@ here. Decisions 1, 3, 4 and 5 are backed by the fault runs above.
 4. The mask of a data response is the mask row gated by the bytes-held bit of
    each beat. A granted entry snooped before its first merge answers with two
    beats and a zero mask. ``wb_mask`` is gated the same way.
-5. Every merge writes both beats of its entry. The first merge into a beat whose
-   bytes-held bit is clear writes the data row and the whole mask row, also for
-   a beat whose ``st_mask`` is zero, and sets the bit.
+5. Every merge writes both beats of its entry. The first merge into a beat
+   whose bytes-held bit is clear writes the data row and the whole mask row,
+   also for a beat whose ``st_mask`` is zero, and sets the bit. The RTL writes
+   neither row for such a beat and leaves its bit clear. The ports see the same
+   masks either way, because a clear bit gates the mask to zero and the next
+   merge with a non-zero mask then writes the whole rows.
 6. The count of an entry covers the lines linked to it that the line register
    has not yet issued to the bank, including the lines coalesced in the
    register. It falls when the register issues its merge.
@@ -456,8 +464,8 @@ here. Decisions 1, 3, 4 and 5 are backed by the fault runs above.
 13. The home is assumed to snoop this port for any line at any time, also for a
     line it has not granted, but never to have two snoops of one line
     outstanding, and never to present a grant for a line while its snoop of
-    that line to this port is outstanding. These belong with rules 1 to 4 in
-    the interface specification.
-14. The device cache gains a line only through a granted write of this engine
-    (or held it before) and gives a line up only when the home recalls it and no
-    pin is held.
+    that line to this port is outstanding. The interface specification gives
+    them as home rule 3.
+14. The device cache gains a line only through a granted write of this
+    engine, unless it already held the line, and gives a line up only when the
+    home recalls it and no pin is held.
