@@ -49,5 +49,5 @@ signoff-run:
 
 # Documents parse
 docs-check:
-	@for file in doc/plan.rst doc/interface.rst doc/integration.rst doc/design_review.rst doc/protocol_model.rst; do \
+	@for file in doc/plan.rst doc/interface.rst doc/integration.rst doc/design_review.rst doc/protocol_model.rst doc/release.rst; do \
 	  python3 -m docutils --halt=warning $$file > /dev/null || exit 1; echo "docs: $$file parses"; done

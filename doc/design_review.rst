@@ -316,9 +316,11 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        leaf by leaf and keeps its flops, ends and synchronizer pairs. On
        ``route-8``'s tree the hops between leaves fell from 10,750 to
        1,337, and the repair after the tree added 290 scan-in hold cells
-       instead of 2,549 (``runs/scan-1.rst``).
+       instead of 2,549 (``runs/scan-1.rst``). On the final layout of
+       ``route-9`` 491 of 2,859 hold cells delay scan-in paths only,
+       against 4,047 of 6,410 on ``route-8``.
      - trials on ``route-8``'s tree (``scan-1``); sign-off slack (hold,
-       FF): run ``route-4``
+       FF): runs ``route-4`` and ``route-9`` (closed by ``route-9``)
    * - T6
      - A level-1 buffer that drives 18 ``ICGx8DC`` clock pins (about 120
        fF) has about 80 ps of transition at SS.

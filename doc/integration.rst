@@ -109,7 +109,7 @@ and is asynchronous to ``clk``, so the two need no balancing.
 
 The block's own tree carries ``clk`` from the pin to its registers and macros.
 The table gives its insertion delay and skew, measured from the corner pin on
-the routed layout of run ``route-8``.
+the routed layout of run ``route-9``.
 
 .. list-table::
    :header-rows: 1
@@ -120,15 +120,15 @@ the routed layout of run ``route-8``.
      - skew (ps)
      - limit
    * - SS
-     - 346.4
-     - 52.3
+     - 341.7
+     - 43.5
      - 350 ps insertion, 80 ps skew
    * - FF
-     - 259.8
-     - 49.3
+     - 251.7
+     - 40.5
      - 350 ps insertion, 80 ps skew
 
-Both are within their limits. The insertion at SS is 3.6 ps under the limit,
+Both are within their limits. The insertion at SS is 8.3 ps under the limit,
 so the spine has little room left on this side. The timing models carry the
 tree as the clock pin's minimum and maximum clock-tree path, and every arc in
 them already includes it.
@@ -285,10 +285,10 @@ in ``signoff/rxe.power.toml``, which ``scripts/power_sources.py`` writes from
 the final layout. Your bumps or straps above the block must feed at least
 these points.
 
-Sign-off measured the static drop of run ``route-8`` (its final layout) at
-116.9 mW, which is the power of the testbench's workload at the typical corner
-with extracted parasitics. Run ``route-4``, without the ECO, gave the same
-drops at 117 mW. Sign-off adds the requirements' estimates of 3 mW for each
+Sign-off measured the static drop of run ``route-9`` (its final layout) at
+116.8 mW, which is the power of the testbench's workload at the typical corner
+with extracted parasitics. Runs ``route-4`` and ``route-8`` gave the same
+drops at 117 mW and 116.9 mW. Sign-off adds the requirements' estimates of 3 mW for each
 64x256 macro and 2 mW for each two-port macro (32 mW in all) to each macro's
 own Liberty power.
 
@@ -467,36 +467,22 @@ them:
 Open items
 ----------
 
-The block is not signed off. The checks that still fail are listed below,
-and in ``signoff/pending`` with their causes.
+Run ``route-9``, one ``make signoff`` from a clean checkout, gives SIGNOFF PASS with every one of the project's
+own checks passing, and ``signoff/pending`` is empty. The release note (``doc/release.rst``) lists what was not
+run.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - item
-     - state
-   * - electrical
-     - 2 scan-enable pins of one tag clock gate and its clone over the 320
-       ps slew limit at SS (323.1 and 321.3 ps) on the final layout of run
-       ``route-8``
-   * - drc
-     - 1 V1.S.2 marker (corner-to-corner V1 spacing) on ``route-8``, a via
-       on a clock gate's CLK pin stub. The technology now gives the router
-       that spacing, and no whole run has used it yet.
-
-The following checks pass on ``route-8``.
+The following checks pass on ``route-9``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - result on ``route-8``
+     - result on ``route-9``
    * - setup and hold
-     - met at every corner, with setup slack +16.2 ps at SS and hold slack
+     - met at every corner, with setup slack +15.2 ps at SS and hold slack
        +5.0 ps at FF
-   * - clock checks, routing, clock insertion
+   * - electrical, drc, clock checks, routing, clock insertion
      - pass
    * - views
      - pass, with the pins in agreement and 44 port paths of the models

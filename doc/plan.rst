@@ -138,9 +138,10 @@ from the run records.
      - 24
      - 79,575
      - 18,794
-   * - routed block, with scan, the clock tree and hold repair
+   * - routed block of run ``route-9``, with scan, the clock tree and hold
+       repair
      - 24
-     - 98,105 logic cells
+     - 87,816 logic cells
      -
 
 Registering every bank macro input and the head's store-queue read, which the

@@ -153,6 +153,17 @@ something.
      - 0 router markers; sign-off routing and lvs passed, drc 1 marker
      - 79,561 after synthesis, 91,450 logic cells routed
      - 234.9 x 187.9
+   * - ``route-9``
+     - commit 47e52ce from a clean checkout, moved to b007a6d (pending list and documents only) before sign-off:
+       V1 spacing table, slew split first, scan chains in clock-leaf order
+     - GDS and a whole sign-off run (recorded, ``SIGNOFF PASS``), release 1.0
+     - -26.6 extracted, -44.3 after ECO round 1, +13.2 after round 2, +15.2 after round 3 (flow and sign-off)
+     - 0 after round 3
+     - +5.0 (sign-off, FF; met at every corner)
+     - 0
+     - 0 router markers; sign-off routing, drc and lvs passed
+     - 79,561 after synthesis, 87,816 logic cells routed
+     - 234.9 x 187.9
 
 Records
 -------
@@ -183,3 +194,4 @@ Records
 - ``route-8.rst``: first whole run from a clean checkout, three ECO rounds, setup and hold met
 - ``drc-1.rst``: the router's whole-die check on ``route-8``'s final layout, markers that follow the grid
 - ``scan-1.rst``: scan chains in clock-leaf order after the tree (T5)
+- ``route-9.rst``: the first run to ``SIGNOFF PASS``, release 1.0

@@ -3,16 +3,16 @@ rxe,bench_repeated_line_lines_per_kcycle,500
 rxe,bench_requests_per_kcycle,1000
 rxe,bench_snoops_per_kcycle,1000
 rxe,bench_store_lines_per_kcycle,500
-rxe,cell_area_um2,15207
+rxe,cell_area_um2,14835.4
 rxe,core_area_um2,44142.4
 rxe,die_area_um2,45572.4
 rxe,excepted_endpoints,928
 rxe,exceptions,17
-rxe,hold_slack_ns,0.005028
+rxe,hold_slack_ns,0.005032
 rxe,max_delays_ns,11.176
 rxe,period_ns,1.176
-rxe,power_mw,116.884
-rxe,setup_slack_ns,0.016215
+rxe,power_mw,116.787
+rxe,setup_slack_ns,0.015209
 rxe,synth_cells,79561
 rxe,timed_endpoints,82353
-rxe,wire_length_um,1.21181e+06
+rxe,wire_length_um,1.22177e+06

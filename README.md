@@ -8,46 +8,40 @@ built on ASAP7 with the metal stack cut at M7 and timed at 850 MHz at the slow c
 
 ![Routed rxe](doc/images/layout.png)
 
-The picture shows the final layout of run `route-8` (`make layout-image` draws it from the final DEF): the
+The picture shows the final layout of run `route-9`, release 1.0 (`make layout-image` draws it from the final DEF): the
 store-queue macros in the west band, the bank quad in the north-east with each mask macro beside its data macro,
 and the standard cells between them (flops and clock gates dark blue, buffers green, other cells and fill light
 blue, the hatched band a placement blockage).
 
 ## Status
 
-The design is **not signed off**. No run has reached SIGNOFF PASS.
-
-Run `route-8` (`runs/route-8.rst`) is the first whole `make signoff` from a clean checkout: the stages through
-detailed routing at commit 5951470, and the three routed ECO rounds, the final stage and sign-off at e9ffbf5,
-whose changes touch only the ECO. Its sign-off gives SIGNOFF FAIL with 25 checks passed. Setup (+16.2 ps at SS)
-and hold (+5.0 ps at FF) are met at every corner, and `slack` failed only on its old pending row, now removed.
-Two misses stay open, each a row in `signoff/pending` with its cause:
-
-- `electrical`: 2 scan-enable pins of one tag clock gate and its clone at 323.1 and 321.3 ps against 320 ps at SS
-- `drc`: 1 V1.S.2 marker, a via on a clock gate's CLK pin stub, which the V1 spacing table of commit 9961918
-  answers; no whole run has used that table yet
+The design is **signed off**, and this is release 1.0 (`doc/release.rst`). Run `route-9` (`runs/route-9.rst`),
+one `make signoff` from a clean checkout of commit 47e52ce into an empty build folder, gives SIGNOFF PASS with
+all 28 checks passed, and every own check and the views check pass. During the run the checkout was moved to
+b007a6d, which empties `signoff/pending` and changes no input of the flow. Setup (+15.2 ps at SS) and hold
+(+5.0 ps at FF) are met at every corner, slew passes at every corner, and the kit's DRC deck finds no marker.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +16.2 ps at SS (flow and sign-off agree) | `route-8`, sign-off |
-| hold | met at every corner | met: +5.0 ps at FF, +10.9 ps at TT, +17.8 ps at SS | `route-8`, sign-off |
-| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew passes (`clocks`, 20.7 ps at SS) | `route-8`, sign-off |
-| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations after detailed routing and each ECO round; sign-off: `routing` and lvs pass, `drc` 1 V1.S.2 marker | `route-8` |
-| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 346.4 ps and 52.3 ps at SS, 259.8 ps and 49.3 ps at FF (`tests/clock/insertion_skew.tcl`) | `route-8`, routed |
-| clock slew | 60 ps at TT at clock pins (sign-off) | sign-off 53.1 ps at TT; own check 87.3 ps worst against 320 ps at every tree pin | `route-8` |
-| SLVT share | at most 35% of cells | 10.4% of 91,450 logic cells (`tests/vt/slvt_share.py`) | `route-8` |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS (flow and sign-off agree) | `route-9`, sign-off |
+| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | `route-9`, sign-off |
+| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew passes (`clocks`, 17.6 ps at SS) | `route-9`, sign-off |
+| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations after detailed routing and each ECO round; sign-off: `routing`, `drc` and `lvs` pass | `route-9` |
+| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 ps and 43.5 ps at SS, 251.7 ps and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | `route-9`, routed |
+| clock slew | 60 ps at TT at clock pins (sign-off) | sign-off 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | `route-9` |
+| SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | `route-9` |
 | outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% | `route-3` (outline frozen) |
-| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | `route-8` |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; pins and 44 port paths agree with flat timing within 0.38 ps at SS and FF (`make views-check`) | `route-8` |
-| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at `u_store_in.u_copy.u_macro`, at 116.9 mW (macros 89.3 mW) | `route-8`, sign-off |
-| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | `route-8` |
-| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-8` |
+| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | `route-9` |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; pins and 44 port paths agree with flat timing within 0.38 ps at SS and FF (`make views-check`) | `route-9` |
+| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at `u_store_in.u_copy.u_macro`, at 116.8 mW (macros 89.3 mW) | `route-9`, sign-off |
+| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | `route-9` |
+| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | `route-9` |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | bench |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 | bench `test=workload` |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | `route-8`, sign-off |
-| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 91,450 logic cells routed, 14 macros | `route-8` |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | `route-9`, sign-off |
+| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | `route-9` |
 
 The size is 60 to 100% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
@@ -71,9 +65,10 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | `make own-checks` | the project's own checks on the final layout |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 
-The build writes to `build/`. On 11 threads `route-8` took 2 hours 12 minutes from synthesis to the end of
-detailed routing (global placement 18 minutes, the repair on the global route 31, detailed routing 59), then 37,
-38 and 35 minutes for the three ECO rounds with their incremental routes and 6 for the final stage. `make
+The build writes to `build/`. On 11 threads `route-9` took 2 hours 17 minutes from synthesis to the end of
+detailed routing (global placement 17 minutes, the repair on the global route 31, detailed routing 69), then 42,
+45 and 50 minutes for the three ECO rounds with their incremental routes, 8 for the final stage and 40 for
+sign-off on 8 jobs, about 5 hours 4 minutes in all. `make
 signoff` runs `signoff`, the own checks and the views side by side.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
@@ -102,38 +97,27 @@ report, a review finding or a failing test, named in its commit message. The ben
 - `doc/plan.rst`: the specification, with floorplan, clocking, power and sizes
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/design_review.rst`: the review findings and what covers each
+- `doc/release.rst`: the release note of release 1.0
+- `doc/integration.rst`: what the chip integrator needs: pins, clock, power, views and their rebuild
 - `doc/protocol_model.rst`: the protocol models and their results
 - `runs/`: the run table and the records of the runs that decided something
 
 ## Not done yet
 
-- No run reached SIGNOFF PASS. `route-8` misses slew on 2 pins at SS (323.1 and 321.3 ps) and drc on 1 V1.S.2
-  marker in the windows that the deck ran; each is in `signoff/pending` with its cause.
-- Slew: in `route-8` the ECO's repair_design repaired a slow net on its own figures and timed the nets that it
-  built without wire, so the slew split after it saw nothing left. The ECO now splits first, on the extracted
-  wires. One round tried that way on `route-8`'s final layout passed slew at every corner (`runs/eco-3.rst`); no
-  whole run has used it yet.
-- drc: the V1 spacing table (commit 9961918) changes the seven-layer technology, so the next run starts from
-  synthesis. It was checked with the router's own check on `route-7`'s layout and on a crop (`runs/eco-3.rst`),
-  not in a whole run.
-- The final commit is therefore not the one that `route-8` ran: the technology script, the split order and the
-  records came after it.
-- Setup is met on `route-8`, but the ECO's repair reads 15 to 16 ps in every round, and the first two rounds'
-  layouts came out at -58.1 and -49.0 ps, since nets that the repair builds are timed without wire until the next
-  extraction. Three rounds are what closed it. The design review's T4 (clone enables) met timing in this run
-  without a change of its own.
-- T5: the chains now take clock-leaf order after the tree (commit 47e52ce). On `route-8`'s tree that took the
-  scan-in hold cells of the repair after the tree from 2,549 to 290 (`runs/scan-1.rst`); no whole run has used
-  it yet.
+- Setup is met with 15.2 ps to spare, but the ECO's repair reads about +15 ps in every round while the first
+  round's routed layout came out at -44.3 ps, since nets that the repair builds are timed without wire until the
+  next extraction. Three rounds are what close it, and each takes 42 to 50 minutes whatever the count of nets.
 - Holding the tag array and snoop unit to the plan's middle column with their compare logic was not tried (a
-  region of their registers alone was rejected, `runs/place-6.rst`).
-- CI took 25 minutes (1,503 s) on a clean clone with the V1 spacing table, against the 20-minute aim; global
-  placement alone takes about 16.
+  region of their registers alone was rejected, `runs/place-6.rst`). The snoop match stage meets timing.
+- CI took 32 minutes (1,922 s) on a clean clone on 4 cores beside `route-9`, and 25 minutes (1,503 s) on its own
+  before, against the 20-minute aim. Synthesis and global placement, which run one after the other, take about
+  21 of them.
 - The duplicate check still pairs `flow/5_3_eco_route.tcl` with the antenna step of `flow/5_2_route.tcl`,
   `tests/mutant/snoop_banks.sv` with the wiring of the snoop unit in `rtl/rxe.sv`, the arrival helper of
-  `flow/clock_trim.tcl` with that of `flow/4_1_cts.tcl`, and the bench's stimulus settings blocks with each other;
-  folding the third would rerun the tree stage, and the bench's blocks read more plainly as they are, so all are
-  left.
+  `flow/clock_trim.tcl` with that of `flow/4_1_cts.tcl`, the position helpers of `flow/4_1_scan_reorder.tcl`
+  with those of `flow/3_3_scan_stitch.tcl`, and the bench's stimulus settings blocks with each other. Folding
+  the flow's pairs would rerun the stages of the released build, and the bench's blocks read more plainly as
+  they are, so all are left.
 - One mutant survives (the snoop buffer gate's reset term). It changes only `sr_data` bytes that carry no meaning
   (no data response in flight), so no test can catch it; `make mutant-proof` proves the mutated unit equal at
   every port that carries meaning (`runs/mutant-1.rst`).
