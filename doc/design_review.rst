@@ -118,11 +118,13 @@ finding stays open until its cover exists and passes, or is listed as a miss.
        synthesis (the plan, Floorplan). The tag array takes the full height
        of the middle column, the register port moves south of the banks, and
        every region is held to about 70% cell density.
-     - first placement run record; CI floorplan check (utilization). Open
-       on the column: a region holding the tag and snoop registers alone
-       pushed their compare logic out of it and lost 498 ps at global
-       placement (``runs/place-6.rst``). The snoop match stage, which the
-       spread lengthens, met setup on ``route-8`` after three ECO rounds
+     - first placement run record; CI floorplan check (utilization). A
+       region holding the tag and snoop registers alone pushed their
+       compare logic out of it and lost 498 ps at global placement
+       (``runs/place-6.rst``), and no region with the compare logic was
+       tried. The snoop match stage, which the spread lengthens, met setup
+       after three ECO rounds on ``route-8`` and ``route-9`` (sign-off
+       slack, closed by ``route-9``)
    * - R12
      - About 600 wires from bank 1 must cross bank 0's macro on M6, which has
        about 550 usable tracks there before straps and the clock trunk.
