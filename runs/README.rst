@@ -194,6 +194,16 @@ something.
      - 0 router markers; sign-off routing, drc and lvs passed
      - 448 added, 189 removed, 1 resized
      - 234.9 x 187.9 (frozen)
+   * - ``eco11-4``
+     - the release run of 1.1 from a clean clone of commit 976d3ae into an empty build folder
+     - release 1.0's detailed route (stopped after 2 hours 35 minutes, at 1.5 times the rebuild's stage times)
+     - -6.2 after the global route's repair, as ``route-9``
+     - -9.0 after the global route's repair
+     - +1.0 after the global route's repair
+     - 0
+     - 60,493 in detailed routing's iteration 0, as the rebuild of ``rxe-1.0``
+     - 79,561 after synthesis
+     - 234.9 x 187.9
 
 Records
 -------
@@ -228,3 +238,4 @@ Records
 - ``eco11-1.rst``: first trials of the release 1.1 patch, the clock leaf by slew and the copied reset gate
 - ``eco11-2.rst``: release 1.1 through ``make`` on ``route-9``'s final layout, every sign-off check but ``record``
 - ``eco11-3.rst``: release 1.1 through ``make signoff-1.1``, and the net order that made the patch's route change
+- ``eco11-4.rst``: the release run of 1.1, stopped in release 1.0's detailed route, which it rebuilt exactly so far
