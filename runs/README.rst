@@ -204,6 +204,26 @@ something.
      - 60,493 in detailed routing's iteration 0, as the rebuild of ``rxe-1.0``
      - 79,561 after synthesis
      - 234.9 x 187.9
+   * - ``eco11-5``
+     - release 1.1 through ``make signoff-1.1`` from commit 976d3ae on a copy of the rebuild of ``rxe-1.0``
+     - GDS, the ECO's sign-off run, own checks and views (rounds taken from ``eco11-6`` after an out-of-memory kill)
+     - -13.7 extracted after the patch's route, +16.1 after round 1 (flow), +16.0 (sign-off)
+     - 0 after round 1
+     - +5.0 (sign-off, FF; met at every corner)
+     - 0
+     - 0 router markers; sign-off routing, drc and lvs passed
+     - 447 added, 189 removed, 1 resized
+     - 234.9 x 187.9 (frozen)
+   * - ``eco11-6``
+     - the ECO stages of commit 976d3ae again by hand, beside ``eco11-5``
+     - the ECO's final database; the patch's routed database equal to ``eco11-5``'s byte for byte
+     - -13.7 extracted after the patch's route, +16.1 after round 1 (flow)
+     - 0 after round 1
+     - +5.0 after round 1 (flow)
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 447 added, 189 removed, 1 resized
+     - 234.9 x 187.9 (frozen)
 
 Records
 -------
@@ -239,3 +259,5 @@ Records
 - ``eco11-2.rst``: release 1.1 through ``make`` on ``route-9``'s final layout, every sign-off check but ``record``
 - ``eco11-3.rst``: release 1.1 through ``make signoff-1.1``, and the net order that made the patch's route change
 - ``eco11-4.rst``: the release run of 1.1, stopped in release 1.0's detailed route, which it rebuilt exactly so far
+- ``eco11-5.rst``: the ECO of commit 976d3ae twice (``eco11-5`` and ``eco11-6``), equal byte for byte, its
+  sign-off, and the memory of two routes side by side

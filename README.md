@@ -22,11 +22,17 @@ every own check and the views check pass. During the run the checkout was moved 
 
 Release 1.1 adds the SNOOP_DATA counter (0x20) and ID 0x52584502, made as an ECO on release 1.0's final layout
 (`doc/plan.rst`, Release 1.1). It is **not signed off**: no `make signoff` from a clean checkout has built and
-judged it yet. Its trial `eco11-2` (`runs/eco11-2.rst`) ran the ECO through `make eco-gds` on `route-9`'s final
-database and passed every check of its sign-off configuration but `record`, which needs the release run's
-`--record`, and every own check and the views check. Trial `eco11-3` (`runs/eco11-3.rst`) ran `make signoff-1.1`
-on a copy of `route-9`'s build with the same result, and showed that the patch's route changed from run to run
-with the order of the dead nets, which commit 8c1d6c7 fixes.
+judged it yet. Its release run `eco11-4` (`runs/eco11-4.rst`), from a clean clone of commit 976d3ae, was stopped in
+release 1.0's detailed route: every stage took 1.5 times as long as on 2026-12-26, so the whole run would have taken
+about 10 hours. Up to that point it rebuilt release 1.0 exactly. Its trial `eco11-2` (`runs/eco11-2.rst`) ran the
+ECO through `make eco-gds` on `route-9`'s final database and passed every check of its sign-off configuration but
+`record`, which needs the release run's `--record`, and every own check and the views check. Trial `eco11-3`
+(`runs/eco11-3.rst`) ran `make signoff-1.1` on a copy of `route-9`'s build with the same result, and showed that the
+patch's route changed from run to run with the order of the dead nets, which commit 8c1d6c7 fixes. Trials `eco11-5`
+and `eco11-6` (`runs/eco11-5.rst`) ran the ECO of commit 976d3ae twice on a copy of release 1.0's build and wrote
+the same patched and routed database, byte for byte, and the same figures in the first timing round. The sign-off
+run of `eco11-5` again passed every check but `record` (setup +16.0 ps at SS, hold +5.0 ps at FF), and every own
+check and the views check passed.
 
 ## Targets and results
 
@@ -122,9 +128,13 @@ scripts stay as they are, so that `make` rebuilds release 1.0, and release 1.1's
 ## Not done yet
 
 - Release 1.1 is not signed off. Its release run is one `make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`
-  from a clean checkout into an empty build folder, which takes about six hours: release 1.0 to GDS in about 3.5,
-  the ECO in about 1.7 (`eco11-2`), and release 1.1's sign-off in about 0.6, while release 1.0's sign-off runs
-  beside the ECO.
+  from a clean checkout into an empty build folder. At the pace of 2026-12-26, when a `make signoff` of the release
+  1.0 tag `rxe-1.0` took 4.7 hours to release 1.0's GDS, that run takes about 7.4 hours: the ECO takes about 1.9
+  (`eco11-3`) while release 1.0's sign-off runs beside it, and release 1.1's sign-off about 0.8. At the pace of
+  `eco11-4` it takes about 10 hours. The ECO's router and its loaded design take about 25 GB together, so no
+  second route may run beside it on 47 GB (`eco11-5`). `make signoff` runs release 1.0's sign-off, own checks
+  and views beside the ECO, and those of release 1.1 held 17 to 30 GB in `eco11-5`, so that arrangement risks
+  the same out-of-memory kill. It has not run yet.
 - The bench cannot see whether an event in the cycle of a counter's clearing write is counted, since that `clk`
   cycle is not visible at the ports. This holds for SNOOP_DATA as for every counter. The counters are predicted in
   the bench itself (`tb/rxe_tb.sv`), and the reference model (`tb/rxe_ref_pkg.sv`) holds the store model only.
