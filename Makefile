@@ -8,16 +8,17 @@ SIGNOFF_THREADS ?= 4
 # Flags for the full sign-off run, such as --record to write its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci ci-signoff ci-flow early docs-check signoff signoff-1.0 signoff-1.1 signoff-run power-sources \
+.PHONY: help ci ci-signoff ci-flow early docs-check signoff signoff-1.0 signoff-run power-sources \
   power-sources-check
 
 help:
 	@echo "make ci          landing checks, side by side: lock, design and bench of release 1.0; lock, design, bench,"
-	@echo "                 coverage and mutants of release 1.1; flow to global placement with its checks; early"
-	@echo "                 sign-off on the placed database; floorplan and scan check; docs; own checks on bad inputs"
-	@echo "make place       flow through detailed placement"
-	@echo "make signoff     releases 1.0 and 1.1 to GDS, both sign-off runs and the project's own checks on both"
-	@echo "make eco-gds     release 1.1: the SNOOP_DATA ECO on release 1.0's final layout, to GDS"
+	@echo "                 coverage and mutants of release 1.1; release 1.1's flow to global placement with its checks;"
+	@echo "                 early sign-off on the placed database; floorplan and scan check; docs; own checks on bad inputs"
+	@echo "make place       release 1.0's flow through detailed placement"
+	@echo "make signoff     release 1.1 to GDS, its sign-off run, the project's own checks and the hand-off views"
+	@echo "make signoff-1.0 the same for release 1.0"
+	@echo "make release-gds release 1.1's flow to GDS"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make own-checks  the project's own checks on the final layout"
 	@echo "make mutant-proof  equivalence proof of the surviving mutant of the snoop buffer gate (about 30 minutes)"
@@ -25,7 +26,7 @@ help:
 
 include model/model.mk
 include flow/flow.mk
-include eco/eco.mk
+include release/release.mk
 include tests/own.mk
 include tests/ci.mk
 include tests/mutant/mutant.mk
@@ -42,19 +43,9 @@ power-sources-check: $(FLOW_BUILD)/6_final.odb
 	@if diff -q signoff/rxe.power.toml $(FLOW_BUILD)/rxe.power.toml; then echo "power: feed points agree"; \
 	else echo "power: the straps moved; run make power-sources and commit signoff/rxe.power.toml"; exit 1; fi
 
-# Both releases from a clean checkout: release 1.0 to GDS with the ECO's synthesis beside it, then release 1.0's
-# checks beside the ECO and its checks. Each runs whatever the others give, and any one failing fails the target.
-signoff:
-	$(MAKE) --no-print-directory -j 2 $(FLOW_BUILD)/6_final.gds $(ECO_FLOW)/cones.tcl
-	$(MAKE) --no-print-directory -k -j 2 signoff-1.0 signoff-1.1
-
 # Release 1.0: the full sign-off run, the project's own checks and the hand-off views side by side
 signoff-1.0: $(FLOW_BUILD)/6_final.gds power-sources-check
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-run own-checks views-check
-
-# Release 1.1: the same on the ECO's layout, with its own configuration
-signoff-1.1: $(ECO_FLOW)/6_final.gds eco-power-sources-check eco-frozen-check
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco-signoff-run eco-own-checks eco-views-check
 
 signoff-run:
 	signoff run signoff/rxe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

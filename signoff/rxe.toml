@@ -83,7 +83,7 @@ reason = "request and acknowledge cross as levels through two-flop synchronizers
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_wdata", "u_reg_port.held_rdata"]
-reason = "address, write enable and data are held steady from before the request rises until the acknowledge falls, and are read only once the synchronized level says so"
+reason = "address, write enable and data are held steady from before the request rises until the acknowledge falls, and are read only once the synchronized level says so. Read data are held the same way except across a main reset, which clears an acknowledge on its way to reg_clk and repeats the access, so that its rewrite can meet the capture. Release 1.1 mends this."
 
 # Resets enter through their synchronizers in functional mode
 [[crossing]]
