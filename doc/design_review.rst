@@ -11,7 +11,9 @@ protocol models found while they were written. T1 to T8 were made when the
 clock plan was changed to the project's own tree with cloned clock gates. E1
 to E7 were made when the plan of release 1.1, the SNOOP_DATA counter as an ECO
 on release 1.0's layout, was reviewed the same way from the requirements and
-the plan alone. A finding stays open until its cover exists and passes, or is
+the plan alone. That ECO is no longer the release's layout (Plan, The SNOOP_DATA
+ECO), and its rows keep the runs of the ECO. F1 to F3 were made the same way
+when release 1.1 became a run of the flow with three repairs. A finding stays open until its cover exists and passes, or is
 listed as a miss.
 
 .. list-table::
@@ -420,3 +422,37 @@ listed as a miss.
      - ``rtl`` proves the final netlist against the patched RTL register by
        register, and ``equiv`` against the patched synthesis.
      - sign-off ``equiv`` and ``rtl`` pass on ``eco11-2``'s layout
+   * - F1
+     - Built by a new run with the RTL changed in place, release 1.1 leaves
+       no make target that rebuilds release 1.0's database, leaves the ECO's
+       patches unusable, and lets the pin placer run on a new netlist, so
+       the abstract that integration holds could change with no check to
+       show it.
+     - high
+     - Release 1.0's RTL, bench and flow scripts stay as they are, and ``make
+       signoff-1.0`` rebuilds it. Release 1.1 is laid out by the same flow
+       from a patched copy (the ECO's SNOOP_DATA patches, then the repair
+       patches), in a folder of its own. A check holds release 1.1's outline
+       and every pin shape to release 1.0's.
+     - ``make pins-check`` in ``make signoff`` and, on the placed layout, in
+       CI, which also shows it failing on a moved pin. Run ``route-10``: all
+       1,218 pin shapes equal release 1.0's at the pin stage
+   * - F2
+     - With only ``rst_n`` pulsed at power-up, the ``clk`` half of the
+       register handshake, which only ``reg_rst_n`` now clears, can start
+       with a request seen, perform a stray write after the reset and raise
+       ``rg_ack`` with no request.
+     - low
+     - Both resets must be applied at power-up, each for its minimum length
+       (Interface, Resets, and Integration, Resets).
+     - the four-state reset check and every bench run apply both resets at
+       power-up
+   * - F3
+     - Interface, Ports says that the only logic between a pin and its flop
+       is the ready term of an output stage. In release 1.1 ``wb_ready``
+       reaches the head's read issue across the die, and ``sr_ready``
+       already reached the tag array's hold flops.
+     - low
+     - Interface, Ports and Plan, Port budgets name both paths, and the
+       port budget of ``wb_ready`` covers the crossing.
+     - sign-off ``slack`` on release 1.1's final layout, not yet run

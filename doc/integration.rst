@@ -208,10 +208,12 @@ ready is high in the cycle that this edge begins.
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk``
      - Keep ``clk`` running through it, because the ``clk`` side must lower its
-       acknowledge level for it to end cleanly.
+       acknowledge level for it to end cleanly. ``reg_clk`` may be stopped
+       while it is asserted.
 
-A minimum length counts the rising edges that sample the pin low. In
-functional operation ``scan_en`` and ``test_mode`` must be 0, since
+A minimum length counts the rising edges that sample the pin low. Apply both
+resets at power-up, each for at least its minimum length. In functional
+operation ``scan_en`` and ``test_mode`` must be 0, since
 ``test_mode`` at 1 passes each reset pin straight to its domain.
 
 Rules for the neighbours
@@ -250,11 +252,13 @@ together with the engine.
    * - 4
      - home
      - Send exactly one grant for every live request that is not dropped.
-       A latency of up to 8 x ``POT_ENTRIES`` cycles (192 at the delivered
-       size of 24 entries a bank) does not slow stores at the full rate.
+       A latency of up to 8 x ``POT_ENTRIES`` - 24 cycles (168 at the
+       delivered size of 24 entries a bank) does not slow stores at the full
+       rate.
    * - 5
      - device cache
-     - Answer queries in order. An owned answer takes one pin on the line,
+     - Answer queries in order, and only queries that have been accepted.
+       An owned answer takes one pin on the line,
        pins are counted per line, and a line is never given up while a pin is
        held. A write with ``wb_pinned`` = 1 releases exactly one pin.
    * - 6
@@ -468,35 +472,17 @@ Release 1.1
 -----------
 
 Release 1.1 adds the SNOOP_DATA counter at 0x20 and reads 0x52584502 at ID
-(Interface, Registers). It is an ECO on release 1.0's final layout, so the
-outline, every pin and its order, and the place of every cell of release 1.0
-but the 189 removed read-mux gates are the same, and sign-off's frozen check
-holds the ECO's layout to that. The abstract and the pins above serve both
-releases. The ECO's own layout is in ``build/eco/flow``, and ``make
-eco-views`` writes its views into ``build/eco/flow/views/`` as ``make views``
-does for release 1.0.
-
-On trial run ``eco11-2`` (``runs/eco11-2.rst``), which is not a sign-off of
-release 1.1, the clock figures of the ECO's layout were these. The latest
-registers at SS are two of the new counter flops, so the spine has 5.2 ps left
-on this side.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - corner
-     - insertion (ps)
-     - skew (ps)
-     - limit
-   * - SS
-     - 344.8
-     - 47.0
-     - 350 ps insertion, 80 ps skew
-   * - FF
-     - 251.4
-     - 40.5
-     - 350 ps insertion, 80 ps skew
+(Interface, Registers). It also takes its next line into a bank, and into the
+pinned buffer, a cycle earlier, and completes a register transfer in flight
+across a main reset without repeating it (Interface, Throughput and Resets).
+It is laid out by a new run of release 1.0's flow, so the outline and every
+pin shape are release 1.0's, which ``make pins-check`` holds it to, while the
+cells and their places are its own. The abstract and the pins above serve
+both releases, but the timing views, the clock arrivals and the power are
+release 1.1's own. Its layout is in ``build/release/flow``, and ``make
+release-views`` writes its views into ``build/release/flow/views/`` as ``make
+views`` does for release 1.0. No final layout of release 1.1 has been built
+yet, so none of its views has been written or checked.
 
 Open items
 ----------

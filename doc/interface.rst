@@ -37,7 +37,9 @@ Ports
 All west and east channels are in the ``clk`` domain. The register port is in
 the ``reg_clk`` domain. The inputs of the west and east channels go straight
 into flops, and their outputs come straight from flops. The only
-logic between a pin and its flop is the ready term of an output stage.
+logic between a pin and its flops is the ready term of an output stage, and
+two ready inputs reach further: ``sr_ready`` the tag array's hold flops, and
+``wb_ready`` the head's read issue and the pinned buffer's load.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,8 +427,9 @@ which releases that pin. Pinned writes are not merged with one another. A
 not-owned answer allocates an entry for the line, and the store is linked to
 it. The entry is taken from the first bank with a free entry, searching round
 robin from the bank after that of the last allocation, and is the lowest free
-index in that bank. While no entry is free the answer waits, and the answers
-behind it wait too, because answers are acted on in query order.
+index in that bank. After reset the search starts at bank 0. While no entry is
+free the answer waits, and the answers behind it wait too, because answers are
+acted on in query order.
 
 An allocated entry is pending. It sends one request on ``rq_`` with its line
 address and id, and waits for a grant on ``gt_`` that names its id. Stores
@@ -444,7 +447,8 @@ cycle, and no beat of another line comes between them in any case. Writes of
 one line leave in the order of the stores that they carry.
 
 The writeback stage holds up to four granted lines, one from each bank, and
-one pinned line from the head, and offers them on ``wb_`` in round-robin
+one pinned line from the head, and the ``wb_`` output stage holds one more
+line, granted or pinned. The stage offers its lines on ``wb_`` in round-robin
 order. Beat 1 of a line is offered in the cycle after its beat 0 is accepted.
 A granted entry frees, and a snoop response that waits for it is released, in
 the cycle after its last beat is accepted.
@@ -453,7 +457,7 @@ The engine holds up to 8 queries, each from the lookup that queues it until
 its answer has been acted on, and queues no further query while it holds 8.
 At most 8 queries are therefore without an answer, and the engine reaches 8
 when answers are slow. ``oa_ready`` is high outside reset, so answers are not
-held back. An answer accepted while no query waits for one is ignored.
+held back. An answer accepted while the engine holds no query is ignored.
 
 Entries
 ~~~~~~~
@@ -586,7 +590,8 @@ n + 1 and registered with its outcome in cycle n + 2.
 
 ``sn_ready`` comes from a flop. While responses carry no data and leave as
 soon as they are offered, it stays high. It is high in the first cycle after
-reset, and in any later cycle c it is high when S + R + 1 is 8 or less, where
+reset, and in any later cycle c it is high exactly when S + R + 1 is 8 or
+less, where
 S is the number of snoops accepted in cycle c - 2 or earlier whose response's
 last beat was not accepted before cycle c, and R is 1 when ``sn_ready`` was
 high in cycle c - 1.
@@ -613,7 +618,7 @@ of the following hold:
 * ``sr_ready`` is high in every cycle from n until the response is offered.
 * Every earlier response of the same kind that has not been offered by
   cycle n meets these conditions itself.
-* No response with data to an earlier snoop is still to leave.
+* No response with data to an earlier snoop is still to leave in cycle n.
 
 The bound does not depend on ``wb_ready``, so it holds during a writeback
 stall as well. A response that waits for a writeback leaves after the
@@ -770,10 +775,11 @@ full rate and the conditions listed are met.
      - conditions
    * - ``store_lines_per_kcycle``
      - 500 (one line every two cycles)
-     - Store lines are spread evenly over the four banks. Grants come within
-       8 x ``POT_ENTRIES`` cycles of their requests (192 at the default
-       size) and answers within 16 cycles of their queries.
-       ``rq_ready``, ``sr_ready``, ``oq_ready`` and ``wb_ready`` are high.
+     - Store lines are spread evenly over the four banks, or owned by the
+       device cache. Grants come within 8 x ``POT_ENTRIES`` - 24 cycles of
+       their requests (168 at the default size) and answers within 11
+       cycles of their queries. ``rq_ready``, ``sr_ready``, ``oq_ready`` and
+       ``wb_ready`` are high.
    * - ``snoops_per_kcycle``
      - 1,000 (one a cycle)
      - No response carries data, and ``sr_ready`` is high.
@@ -786,16 +792,26 @@ full rate and the conditions listed are met.
      - Consecutive store lines go to one line that the device cache does not
        own, and are coalesced at the head. ``wb_ready`` is high.
 
-The store rate rests on the entry count and the bank port. At one line every
-two cycles, each to a new line, an entry is allocated every two cycles and is
-held until its writeback ends, so the 96 entries of the default size cover a
-grant latency of up to 96 x 2 = 192 cycles (256 cycles at ``POT_ENTRIES`` =
-32). Eight queries in flight at one query every two cycles cover an answer
-latency of up to 16 cycles. Each bank has a single-port data macro, one
+The store rate rests on the query slots, the entry count and the bank port.
+A query holds one of the 8 slots from the lookup that queues it until its
+answer has been acted on, about five cycles longer than the answer latency.
+At one query every two cycles the 8 slots therefore cover answers of up to 11
+cycles. At one line every two cycles, each to a new line, an entry is
+allocated every two cycles, when its not-owned answer is acted on, and is held
+until its writeback ends. That is about 7 cycles from the answer to the
+request's acceptance, the grant latency and about 11 cycles from the grant to
+the last ``wb_`` beat. The 96 entries of the default size hold 192 cycles of
+that, so they cover a grant latency of about 8 x ``POT_ENTRIES`` - 18 cycles.
+The testbench measures 500 with answers at 11 cycles and grants at up to 177
+cycles at the default size, and up to 242 at ``POT_ENTRIES`` = 32, so the
+stated bound keeps 9 to 10 cycles in reserve. Each bank has a single-port data
+macro, one
 access a cycle. Spread over four banks, a bank sees one line every eight
 cycles. Two writes for the line, two reads for a merge into bytes already
 held, two for its writeback and two for a snoop's data fill those eight
-cycles at most.
+cycles at most. A line that the device cache owns goes to the pinned buffer
+instead, which takes a line in the cycle that the ``wb_`` stage takes the one
+before, so owned lines also run at one every two cycles.
 
 The lookahead acts on one line every two cycles, which is also the full store
 rate. A line that waits there, for the answer to a query for its line or for
@@ -962,14 +978,15 @@ Home
    accepted on ``gt_``. A grant and a snoop accepted in one cycle take effect
    in one update cycle, grant first.
 #. The home sends exactly one grant for every live request that it does not
-   drop, after any latency. A latency of up to 8 x ``POT_ENTRIES`` cycles
-   (192 at the default size) does not slow stores at the full rate.
+   drop, after any latency. A latency of up to 8 x ``POT_ENTRIES`` - 24
+   cycles (168 at the default size) does not slow stores at the full rate.
 
 Device cache
 ~~~~~~~~~~~~
 
-5. The device cache answers queries in order. An owned answer takes one pin
-   on the line. It counts pins per line and never gives up a line while a
+5. The device cache answers queries in order. It answers only queries that
+   it has accepted. An owned answer takes one pin on the line. It counts
+   pins per line and never gives up a line while a
    pin is held. A write with ``wb_pinned`` = 1 releases exactly one pin. It
    gains a line only through a write with ``wb_pinned`` = 0 from this engine,
    unless it already owns the line, and gives a line up only when the home
@@ -1067,7 +1084,9 @@ end can come one cycle later when the first flop resolves late. The
      - two cycles in the synchronizer and one to load the reset state, with
        one to spare
 
-A minimum length counts the rising edges that sample the pin low.
+A minimum length counts the rising edges that sample the pin low. At power-up
+both resets must be applied, each for at least its minimum length, because
+each domain's logic and its half of the register handshake start unknown.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~
@@ -1087,27 +1106,28 @@ Cycle R + 1 is the first cycle after the reset and a normal one. A transfer is
 accepted in it on every channel whose ready is high, and ``st_ready``,
 ``gt_ready``, ``sn_ready`` and ``oa_ready`` are all high in it.
 
-A register transfer in flight during a main reset completes. The
-``reg_clk`` side keeps its request level high, and after the reset the
-``clk`` side sees it, performs the access on the reset registers and
-acknowledges. If the ``clk`` side had already acknowledged before the reset,
-the read data may be those of that earlier access, and the access may be
-performed a second time after the reset. All writable bits are clear after
-reset, so a repeated write changes nothing except that it may also clear what
-was counted or flagged in the first cycles after the reset.
+A register transfer in flight during a main reset completes, and its access
+is performed once. The ``clk`` side of the handshake is reset by ``reg_rst_n``
+alone, and performs no access in cycles F + 1 to R. If it had not performed
+the access when the reset took effect, it performs it after the reset, on the
+reset registers, and acknowledges. If it had, its acknowledge stays high
+through the reset, and the transfer returns the read data of that access.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``reg_clk`` side returns to idle, with ``rg_ack`` and its request level
 low. The ``clk`` domain keeps running, with its registers unchanged. It ignores
-the request level while ``reg_rst_n`` is low, because the ``reg_clk`` side
-takes two of its own edges to reset, and its acknowledge level falls once it
-sees the reset or the request level low. A transfer in flight is abandoned. Its
-access has been performed once or not at all, and the master must start the
-transfer again after the reset. ``clk`` must run during a register-port reset,
-because its minimum length counts on the ``clk`` side lowering its acknowledge
-level, which takes about three cycles of ``clk``. If ``rg_req`` is high in the
+the request level in cycles F + 1 to R of ``reg_rst_n``, counted on ``clk``
+edges as for ``rst_n``, because the ``reg_clk`` side takes two of its own
+edges to reset, and its acknowledge level falls once it sees the reset or the
+request level low. A transfer in flight is abandoned. Its access has been
+performed once or not at all, and the master must start the transfer again
+after the reset. ``clk`` must run during a register-port reset, because its
+minimum length counts on the ``clk`` side lowering its acknowledge level, which
+takes about three cycles of ``clk``. ``reg_clk`` may be stopped while
+``reg_rst_n`` is low. The reset's minimum length counts ``reg_clk`` edges once
+it runs. If ``rg_req`` is high in the
 first ``reg_clk`` cycle after the reset ends, it is taken as a new request. The
 ``reg_clk`` side forwards it once the acknowledge level of any abandoned
 transfer has fallen.

@@ -153,7 +153,7 @@ the snoop data path. The range 24 to 32 is kept, and no logic is added or
 removed to reach a size.
 
 With 24 entries a bank, the 96 entries cover a grant latency of up to
-192 cycles at the full store rate (see Interface, Throughput).
+168 cycles at the full store rate (see Interface, Throughput).
 
 Clocks
 ------
@@ -439,7 +439,12 @@ outputs come straight from flops, placed within a few microns of their pins.
 The figures left inside are the period less the budget and 35 ps of setup
 uncertainty. The tightest use of them is a ready input that enables a wide
 output stage, such as ``sr_ready`` into the roughly 300 flops of the ``sr_``
-stage, which has 611 ps for its buffer tree and the flops' setup.
+stage, which has 611 ps for its buffer tree and the flops' setup. Two ready
+inputs go further. ``sr_ready`` reaches the tag array's hold flops. In
+release 1.1 ``wb_ready`` reaches, through the pinned buffer's free term, the
+head's read issue by the store-queue macros in the west band, about 200 to
+240 um from its pin, and the pinned buffer's load back in the writeback
+stage. Its 731 ps then cover that wire twice with the head's select logic.
 
 Targets
 -------
@@ -505,15 +510,55 @@ Measured results
 Apart from the synthesis counts under Size, the measured figures for each
 target are in the run records.
 
-Release 1.1: the SNOOP_DATA counter
------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds the SNOOP_DATA counter (Interface, Registers) and changes
-the ID to 0x52584502. It is made as an ECO on release 1.0's final layout, so
-release 1.0's RTL, testbench and flow scripts stay as they are and ``make``
-still rebuilds release 1.0. The RTL and bench changes are patches in ``eco/``
-that ``make eco-src`` applies to a copy, and the ECO's stages are the scripts
-in ``eco/``.
+Release 1.1 adds the SNOOP_DATA counter (Interface, Registers), changes the
+ID to 0x52584502 and mends three faults that release 1.0 shows at its ports:
+
+* A bank takes its next line in the cycle in which its merge ends, and the
+  head reads the line after it once the bank's merge ends in the next cycle.
+  The head handed a line on only once the bank's merge register was free, so
+  the bank port idled one cycle per merge. A stream of merges into bytes
+  already held ran at one line every five cycles, and two banks fed in turn
+  at two lines every five.
+* The pinned buffer takes its next line in the cycle in which the ``wb_``
+  output stage takes the line that it holds. Before, it read free a cycle
+  later, so owned lines ran at two lines every five cycles.
+* The ``clk`` half of the register-port handshake is reset by ``reg_rst_n``
+  alone, and performs no access during a main reset. A main reset cut short
+  an acknowledge on its way to ``reg_clk`` and repeated the access after the
+  reset, which could rewrite the read data in the cycle that ``reg_clk``
+  captured them.
+
+Release 1.1 is laid out by a new run of release 1.0's flow, with its
+floorplan, pins, grid and scripts, in a folder of its own. Its sources are a
+copy of release 1.0's with the ECO's SNOOP_DATA patches (``eco/rtl.patch``
+and ``eco/tb.patch``) and the repair patches (``release/rtl.patch`` and
+``release/tb.patch``), which ``make release-src`` applies. Release 1.0's
+RTL, testbench and flow scripts stay as they are, so ``make signoff-1.0``
+still rebuilds it. The pin placer, given the same ports and constraints,
+puts every pin where it put release 1.0's, and ``make pins-check`` holds
+release 1.1's outline and pins to release 1.0's table.
+
+The bank's hand-off adds the end of the merge to the path from the bank to
+the head and back into the bank's load, which already carried the merge
+register's state. The head's read issue takes the bank's term for a merge
+that ends in the next cycle: a merge in its third port cycle, or one that
+starts now and writes no held bytes. The pinned buffer's hand-off adds
+``wb_ready``, which arrives at the east edge 410 ps into the cycle, to the
+head's read issue and pinned load by the store-queue macros in the west
+band. The head's bank load and its hold term to the tag array are taken
+without the pinned buffer's state, so ``wb_ready`` does not reach the banks
+or the tags.
+
+The SNOOP_DATA ECO
+------------------
+
+Release 1.1 was first planned as an ECO on release 1.0's final layout, before
+the three faults above were found. The ECO's scripts and its RTL and bench
+patches stay in ``eco/``, outside the build. They run at commit 2320381, where
+``make signoff`` builds release 1.0 and then the ECO.
 
 Logic
 ~~~~~

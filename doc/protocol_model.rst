@@ -448,10 +448,13 @@ here. Decisions 1, 3, 4 and 5 are backed by the fault runs above.
    cycle of the read or later clears the copy's valid bit. The commit reads the
    bit as it was at the start of its cycle, so a snoop in the commit cycle is
    refused by the snoop term of rule D.
-9. The writeback stage asks for a commit only when the ``wb_`` stage is empty at
-   the start of the cycle and no pinned line is sent to it in that cycle. A
-   pinned line from the head has priority for ``wb_``. A refused commit drops
-   the copy, and the stage may read again from the next cycle.
+9. In the pipeline model the writeback stage asks for a commit only when the
+   ``wb_`` stage is empty at the start of the cycle and no pinned line is sent
+   to it in that cycle, and a pinned line from the head has priority for
+   ``wb_``. This simplifies the design, which asks for a commit as soon as a
+   staged copy is complete and then offers the committed copies and the pinned
+   line on ``wb_`` through one round-robin arbiter. A refused commit drops the
+   copy, and the stage may read again from the next cycle.
 10. A lookup that waits for an earlier lookup of the same line acts on its
     answer one cycle after the answer arrives. A lookup that meets an entry
     writing back waits until the entry frees at its last ``wb_`` beat.

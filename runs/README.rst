@@ -224,6 +224,27 @@ something.
      - 0 router markers, 0 antenna violations
      - 447 added, 189 removed, 1 resized
      - 234.9 x 187.9 (frozen)
+   * - ``route-10``
+     - release 1.1 by the flow, the first repair (release 1.0 with the SNOOP_DATA patches and the first hand-off
+       and register-port repairs)
+     - repair after the tree (stopped at the global route for the two-bank rate miss)
+     - +30.1 place, +5.7 after the tree
+     - 0
+     - +3.9 after the tree
+     - not run
+     - not run
+     - 79,175 after synthesis
+     - 234.9 x 187.9
+   * - ``route-11``
+     - release 1.1 by the flow, the final repair (commit 7b6682f's patched copy)
+     - global placement when this row was written (the run goes on)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not run
+     - not run
+     - 79,204 after synthesis
+     - 234.9 x 187.9
 
 Records
 -------
@@ -261,3 +282,6 @@ Records
 - ``eco11-4.rst``: the release run of 1.1, stopped in release 1.0's detailed route, which it rebuilt exactly so far
 - ``eco11-5.rst``: the ECO of commit 976d3ae twice (``eco11-5`` and ``eco11-6``), equal byte for byte, its
   sign-off, and the memory of two routes side by side
+- ``rate-1.rst``: store rates of release 1.1 before and after the hand-off repairs, against answer and grant latency
+- ``route-10.rst``: release 1.1's first run of the flow, stopped at the global route for an RTL miss
+- ``route-11.rst``: release 1.1's run of the flow on the final repair
