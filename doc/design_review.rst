@@ -435,8 +435,9 @@ listed as a miss.
        patches), in a folder of its own. A check holds release 1.1's outline
        and every pin shape to release 1.0's.
      - ``make pins-check`` in ``make signoff`` and, on the placed layout, in
-       CI, which also shows it failing on a moved pin. Run ``route-10``: all
-       1,218 pin shapes equal release 1.0's at the pin stage
+       CI, which also shows it failing on a moved pin. Run ``route-11``:
+       all 1,367 pin shapes, supply pins included, equal release 1.0's
+       after the grid, and after placement and the tree
    * - F2
      - With only ``rst_n`` pulsed at power-up, the ``clk`` half of the
        register handshake, which only ``reg_rst_n`` now clears, can start

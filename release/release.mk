@@ -35,11 +35,11 @@ release-gds: release-src
 	$(RELEASE_MAKE) $(RELEASE_FLOW)/6_final.gds
 
 # Outline and pins of release 1.0, which release 1.1 keeps so that its abstract takes the same place
-# The table is written from release 1.0's pin stage, after which no stage moves a pin.
+# The table is written from release 1.0's grid stage, which adds the supply pins, and no later stage moves a pin.
 RELEASE_PINS = $(RXE_ROOT)/tests/cases/pins/release_1_0.txt
 PINS_ODB ?= $(FLOW_BUILD)/6_final.odb
 
-pins-table: $(FLOW_BUILD)/2_4_pins.odb
+pins-table: $(FLOW_BUILD)/2_5_pdn.odb
 	@mkdir -p $(dir $(RELEASE_PINS))
 	openroad -python -no_init -exit $(RXE_ROOT)/scripts/pin_table.py --odb $< --output $(RELEASE_PINS)
 

@@ -22,7 +22,8 @@ in ``route-11``.
    * - floorplan, macros, pins, grid
      - 1.7 min
      - 1.7 min
-     - core 234.9 x 187.9 um, 49.7%; all 1,218 pin shapes equal release 1.0's (``make pins-check``)
+     - core 234.9 x 187.9 um, 49.7%; all 1,218 signal pin shapes equal release 1.0's at the pin stage
+       (``scripts/pin_table.py``)
    * - global placement
      - 31.6 min
      - 17.1 min

@@ -19,6 +19,7 @@ an empty build folder at 16:46, after ``route-10`` had been stopped.
    * - floorplan, macros, pins, grid
      - 2.8 min
      - 1.7 min
-     - core 234.9 x 187.9 um, 49.7%; all 1,218 pin shapes equal release 1.0's (``make pins-check``)
+     - core 234.9 x 187.9 um, 49.7%; all 1,367 pin shapes, supply pins included, equal release 1.0's
+       (``make pins-check``)
 
 Synthesis ran beside the sign-off run ``rate-1`` and a CI run on the other cores.

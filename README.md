@@ -74,7 +74,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | release 1.0's flow up to a stage (`make eco` runs the three rounds of the routed-design timing ECO) |
 | `make release-layout-image`, `make layout-image` | the picture of release 1.1's or release 1.0's final layout (`doc/images/layout.png` is release 1.0's) |
 | `make release-views`, `make release-views-check`, `make views`, `make views-check` | the hand-off views of release 1.1 or 1.0, and their check |
-| `make pins-check` | release 1.1's outline and pin shapes against release 1.0's table `tests/cases/pins/release_1_0.txt` (written by `make pins-table` from release 1.0's pin stage) |
+| `make pins-check` | release 1.1's outline and pin shapes against release 1.0's table `tests/cases/pins/release_1_0.txt` (written by `make pins-table` from release 1.0's grid stage) |
 | `make mutant-proof` | the equivalence proof of the one surviving mutant (outside CI, about 30 minutes on 4 jobs) |
 | `make release-own-checks`, `make own-checks` | the project's own checks on release 1.1's or release 1.0's final layout |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
