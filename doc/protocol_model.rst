@@ -229,7 +229,9 @@ The models leave out the following, which other checks have to cover:
   the store queue's full depth
 - data width (one byte per beat, two beats a line)
 - timing of the link to the home (the pipeline model delivers at once), of the
-  ownership answer (one cycle after the query) and of bank port arbitration
+  ownership answer (one cycle after the query), of bank port arbitration and
+  of the line register's hand-off to a bank or the pinned buffer, which the
+  model takes as one update
 - the resets, the register port and the error bits (the model stops on any
   grant that rule E would reject)
 - the ``st_`` beat order and the pairing of beats, taken as one line a transfer
