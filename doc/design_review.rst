@@ -456,4 +456,6 @@ listed as a miss.
      - low
      - Interface, Ports and Plan, Port budgets name both paths, and the
        port budget of ``wb_ready`` covers the crossing.
-     - sign-off ``slack`` on release 1.1's final layout, not yet run
+     - run ``route-11``: the worst ``wb_ready`` path after placement has
+       +120.5 ps. Sign-off ``slack`` on release 1.1's final layout has not
+       run yet

@@ -237,12 +237,12 @@ something.
      - 234.9 x 187.9
    * - ``route-11``
      - release 1.1 by the flow, the final repair (commit 7b6682f's patched copy)
-     - global placement when this row was written (the run goes on)
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not run
-     - not run
+     - detailed route (the timing ECO rounds had not run when the sitting ended)
+     - +29.0 place, +6.5 after the tree, -26.2 after the global route's repair, -59.3 routed and extracted
+     - -223.4 after the global route's repair, -1,848.7 routed and extracted
+     - +3.2 after the global route's repair
+     - 0
+     - 0 router markers, 0 antenna violations
      - 79,204 after synthesis
      - 234.9 x 187.9
 

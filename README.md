@@ -26,34 +26,34 @@ takes its line, and a main reset no longer cuts short or repeats a register read
 Release 1.1). It is laid out by a new run of release 1.0's flow from a patched copy of release 1.0's sources, and
 it is **not signed off**: no final layout of it has been built yet. Its first run `route-10` (`runs/route-10.rst`)
 was stopped at the global route when the bench found a rate miss that the final repair mends. The second,
-`route-11` (`runs/route-11.rst`), ran on the final RTL until the sitting ended. The bench, coverage and mutants of
+`route-11` (`runs/route-11.rst`), on the final RTL, had finished its detailed route when the sitting ended. The bench, coverage and mutants of
 release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`).
 
 ## Targets and results
 
 Release 1.0's figures are from run `route-9` (commit 47e52ce, sign-off and own checks). Release 1.1 has no final
-layout yet. Its bench figures are from run `rate-1`, and its layout figures from the stages that `route-10` had
+layout yet. Its bench figures are from run `rate-1`, and its layout figures from the stages that `route-11` had
 finished.
 
 | target | specification | release 1.0 (`route-9`) | release 1.1 (not signed off) |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | not yet measured on a routed layout; `route-10`: +30.1 ps after detailed placement |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | not yet measured on an extracted layout; `route-11`: +29.0 ps after detailed placement, -26.2 ps after the global route's repair, -59.3 ps routed and extracted before the first timing ECO round's repair (`route-9`: -26.6 ps there) |
 | hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | not yet measured |
 | port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC; not yet timed on a routed layout |
-| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | not yet routed |
+| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | `route-11`: no overflow, 0 router markers and 0 antenna violations after the detailed route; sign-off not run |
 | clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | not yet measured |
 | clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | not yet measured |
 | SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | not yet measured |
-| outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% (`route-3`, outline frozen) | the same core, 49.7% at the floorplan (`route-10`); outline and every pin shape equal release 1.0's (`make pins-check`) |
+| outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% (`route-3`, outline frozen) | the same core, 49.7% at the floorplan; outline and all 1,367 pin shapes equal release 1.0's (`make pins-check`, `route-11`) |
 | layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | not yet measured |
 | hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; 44 port paths within 0.38 ps of flat timing at SS and FF (`make views-check`) | not yet built |
 | static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at 116.8 mW (macros 89.3 mW) | not yet measured |
-| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | eight chains stitched, 18,827 scan flops (`route-10`); shift not yet simulated |
+| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | eight chains stitched, 18,827 scan flops (`route-11`); shift not yet simulated |
 | reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | RTL passes (`rate-1`); final netlist not yet built |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | assertion in every bench run, passing (`rate-1`) |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 (bench `test=workload`) | 500, 1,000, 1,000 (`test=workload`); 500 with answers at 11 and grants at 168 cycles (`test=store_rate`), 250 into one bank and 500 over two (`merge_rate`), 500 owned lines (`pinned_rate`), all from `rate-1` |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | 99.8% and 99.7%; 30 of 30 and 18 of 20 (`rate-1`) |
-| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,175 cells after synthesis (`route-10`); not yet routed |
+| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,204 cells after synthesis (`route-11`); final count not yet taken |
 
 The size is 60 to 100% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
@@ -84,7 +84,7 @@ The build writes to `build/`. Both releases are laid out at 11 flow threads, whi
 2 hours 17 minutes from synthesis to the end of detailed routing (global placement 17 minutes, the repair on the
 global route 31, detailed routing 69), then 42, 45 and 50 minutes for the three timing ECO rounds with their
 incremental routes, 8 for the final stage and 40 for sign-off on 8 jobs, about 5 hours 4 minutes in all. On
-2026-12-27 the same stages of release 1.1 took up to 1.85 times as long (`route-10`). `make signoff
+2026-12-27 the same stages of release 1.1 took 1.0 to 1.85 times as long (`route-10`, `route-11`). `make signoff
 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
 The SNOOP_DATA ECO on release 1.0's final layout (`doc/plan.rst`, The SNOOP_DATA ECO) stays in `eco/` with its
@@ -129,7 +129,11 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
 - Release 1.1 is not signed off, and has no final layout yet. Its release run is one `make signoff
   SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, which lays out
   release 1.1 alone. At `route-9`'s pace that is about 5.4 hours to the verdict. On 2026-12-27 the stages of
-  `route-10` took 1.0 to 1.85 times as long, which would put it at 6 to 9 hours.
+  `route-10` and `route-11` took 1.0 to 1.85 times as long, which would put it at 6 to 9 hours.
+- `route-11` read -26.2 ps after the global route's repair, 20 ps worse than `route-9` on the same `sr_ready`
+  paths into the snoop unit's output data gates and the tag array's hold flops, and -59.3 ps once routed and
+  extracted, against `route-9`'s -26.6 ps. Its three timing ECO rounds on the routed layout have not run, so
+  whether it closes as `route-9` did is not known.
 - Release 1.1's bench has not run on its netlists, and its own checks and views have not run, since no final
   layout of it exists. The four-state reset check passes on its RTL (`make release-own-checks` has not run).
 - The bench's check that the read data stay steady while `reg_clk` captures them sees signals inside the design,
