@@ -22,6 +22,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make own-checks  the project's own checks on the final layout"
 	@echo "make mutant-proof  equivalence proof of the surviving mutant of the snoop buffer gate (about 30 minutes)"
+	@echo "make mutant-proof-sync[-bad]  equivalence proof of release 1.1's surviving request synchronizer mutant, or its bad input"
 	@echo "make views       hand-off views from the final layout (GDS, LEF, Liberty and SPEF per corner, netlists, SDC)"
 
 include model/model.mk

@@ -285,3 +285,4 @@ Records
 - ``rate-1.rst``: store rates of release 1.1 before and after the hand-off repairs, against answer and grant latency
 - ``route-10.rst``: release 1.1's first run of the flow, stopped at the global route for an RTL miss
 - ``route-11.rst``: release 1.1's run of the flow on the final repair
+- ``mutant-2.rst``: equivalence proof of release 1.1's surviving request synchronizer mutant

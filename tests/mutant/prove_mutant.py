@@ -39,6 +39,64 @@ def verdict(log_text):
     return done.group(1) if done else "ERROR"
 
 
+def pdr_frame(log_path):
+    """Return the last frame that pdr reported in a running proof's log, or None."""
+    frames = re.findall(r"engine_\d+: (\d+) : ", pathlib.Path(log_path).read_text())
+    return frames[-1] if frames else None
+
+
+def run_proofs(work, jobs, parallel, timeout, describe, heartbeat=None):
+    """Run (key, job) proofs, stopping at the first that does not pass, and return each key's verdict."""
+    waiting = list(jobs)
+    running = {}
+    results = {}
+    last_report = time.time()
+    while waiting or running:
+        while waiting and len(running) < parallel and not any(v != "PASS" for v in results.values()):
+            key, job = waiting.pop(0)
+            log = open(job.with_suffix(".log"), "w")
+            process = subprocess.Popen(["sby", "-f", job.name], cwd=work, stdout=log, stderr=subprocess.STDOUT)
+            running[key] = (process, log, time.time())
+        if not running:
+            break
+        time.sleep(2)
+        for key, (process, log, began) in list(running.items()):
+            if process.poll() is None and time.time() - began < timeout:
+                continue
+            if process.poll() is None:
+                process.terminate()
+                process.wait()
+                log.close()
+                results[key] = "TIMEOUT"
+            else:
+                log.close()
+                results[key] = verdict(pathlib.Path(log.name).read_text())
+            del running[key]
+            print(f"{NAME}: {describe(key)}: {results[key]} after {time.time() - began:.0f} s", flush=True)
+        if any(v != "PASS" for v in results.values()):
+            for key, (process, log, began) in running.items():
+                process.terminate()
+                process.wait()
+                log.close()
+            running.clear()
+
+        # Report each running proof's pdr frame now and then
+        if heartbeat and running and time.time() - last_report >= heartbeat:
+            last_report = time.time()
+            for key, (process, log, began) in running.items():
+                frame = pdr_frame(log.name)
+                where = f", pdr frame {frame}" if frame else ""
+                print(f"{NAME}: {describe(key)}: running for {time.time() - began:.0f} s{where}", flush=True)
+    return results
+
+
+def print_tool_lines(log_path):
+    """Print the tool's own lines on the outcome of a proof."""
+    for line in pathlib.Path(log_path).read_text().splitlines():
+        if re.search(r"asserted in frame|failed assertion|counterexample trace|Property proved|ERROR|DONE", line):
+            print(f"  {line}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a snoop unit mutant equal to the RTL at every output.")
     parser.add_argument("mutation", choices=sorted(mutate.MUTATIONS))
@@ -72,39 +130,9 @@ def main():
           f"every other output in every cycle, {arguments.jobs} at a time", flush=True)
 
     # Run the proofs, stopping at the first that does not pass
-    waiting = list(jobs)
-    running = {}
-    results = {}
     start = time.time()
-    while waiting or running:
-        while waiting and len(running) < arguments.jobs and not any(v != "PASS" for v in results.values()):
-            first, job = waiting.pop(0)
-            log = open(job.with_suffix(".log"), "w")
-            process = subprocess.Popen(["sby", "-f", job.name], cwd=work, stdout=log, stderr=subprocess.STDOUT)
-            running[first] = (process, log, time.time())
-        if not running:
-            break
-        time.sleep(2)
-        for first, (process, log, began) in list(running.items()):
-            if process.poll() is None and time.time() - began < arguments.timeout:
-                continue
-            if process.poll() is None:
-                process.terminate()
-                process.wait()
-                log.close()
-                results[first] = "TIMEOUT"
-            else:
-                log.close()
-                results[first] = verdict(pathlib.Path(log.name).read_text())
-            del running[first]
-            lanes = f"sr_data[{first + arguments.lanes - 1}:{first}]"
-            print(f"{NAME}: {lanes}: {results[first]} after {time.time() - began:.0f} s", flush=True)
-        if any(v != "PASS" for v in results.values()):
-            for first, (process, log, began) in running.items():
-                process.terminate()
-                process.wait()
-                log.close()
-            running.clear()
+    results = run_proofs(work, jobs, arguments.jobs, arguments.timeout,
+                         lambda first: f"sr_data[{first + arguments.lanes - 1}:{first}]")
 
     # Report the tool's own lines for the first proof that did not pass
     print(f"{NAME}: {len(results)} proofs run in {time.time() - start:.0f} s", flush=True)
@@ -112,10 +140,7 @@ def main():
     if failed:
         first = failed[0]
         last = first + arguments.lanes - 1
-        log_text = (work / f"lanes_{first:03d}.log").read_text()
-        for line in log_text.splitlines():
-            if re.search(r"asserted in frame|failed assertion|counterexample trace|ERROR|DONE", line):
-                print(f"  {line}", flush=True)
+        print_tool_lines(work / f"lanes_{first:03d}.log")
         if results[first] == "FAIL":
             fail(f"{arguments.mutation}: the outputs differ in the proof of sr_data[{last}:{first}] "
                  f"(see {work / f'lanes_{first:03d}.log'})")

@@ -76,6 +76,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | `make release-views`, `make release-views-check`, `make views`, `make views-check` | the hand-off views of release 1.1 or 1.0, and their check |
 | `make pins-check` | release 1.1's outline and pin shapes against release 1.0's table `tests/cases/pins/release_1_0.txt` (written by `make pins-table` from release 1.0's grid stage) |
 | `make mutant-proof` | the equivalence proof of the one surviving mutant (outside CI, about 30 minutes on 4 jobs) |
+| `make mutant-proof-sync`, `make mutant-proof-sync-bad` | the equivalence proof of release 1.1's surviving request synchronizer mutant, and the same proof on a bad input that must fail (outside CI, about two minutes) |
 | `make release-own-checks`, `make own-checks` | the project's own checks on release 1.1's or release 1.0's final layout |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 
@@ -157,12 +158,13 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
   `eco/procs.tcl` repeat the extraction, the legalization, the wire clearing and the route loop of
   `flow/5_3_eco.tcl`, whose procedures they read from that file but whose top-level steps they cannot,
   `eco/1_cones.tcl` repeats the netlist reading of `flow/2_1_scan.tcl`, and the GDS rule of `eco/eco.mk` repeats
-  that of `flow/flow.mk`. `tests/mutant/snoop_banks.sv` repeats the wiring of the snoop unit in `rtl/rxe.sv`, and
-  the bench's stimulus settings blocks repeat each other, which reads more plainly than a shared helper.
+  that of `flow/flow.mk`. `tests/mutant/snoop_banks.sv` and `tests/mutant/reg_port_slice.sv` repeat the wiring of
+  the snoop unit and of the register units in `rtl/rxe.sv`, and the bench's stimulus settings blocks repeat each
+  other, which reads more plainly than a shared helper.
 - In release 1.0 one mutant survives (the snoop buffer gate's reset term). It changes only `sr_data` bytes that
   carry no meaning (no data response in flight), so no test can catch it; `make mutant-proof` proves the mutated
   unit equal at every port that carries meaning (`runs/mutant-1.rst`). Release 1.1 keeps it, and a second control
   mutant survives (`rate-1`): the request synchronizer's second flop resets to 1 instead of 0. Since that
   synchronizer is now reset by the register-port reset alone, the mutant adds one read of ID in the first `clk`
-  cycle after a register-port reset, and its acknowledge ends while the `reg_clk` side is still in reset, so by
-  this reasoning nothing of it reaches a port. No test or proof shows that yet.
+  cycle after a register-port reset, and its acknowledge ends while the `reg_clk` side is still in reset.
+  `make mutant-proof-sync` proves that nothing of it reaches a port in functional operation (`runs/mutant-2.rst`).
