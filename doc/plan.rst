@@ -541,6 +541,21 @@ still rebuilds it. The pin placer, given the same ports and constraints,
 puts every pin where it put release 1.0's, and ``make pins-check`` holds
 release 1.1's outline and pins to release 1.0's table.
 
+A closing stage of release 1.1's own (``release/5_5_cones.tcl``) takes the
+place of the flow's third timing round, and release 1.0's final stage runs on
+its result in ``build/release/close``. ``sr_ready`` enters at the west edge
+530 ps into the cycle, and the gates that turn it into the enable of the
+``sr_data`` stage's clock gates were placed about 130 um east among the snoop
+unit's other loads, so its path ran there and back. The timing rounds size and
+buffer such a path but never move or copy its gates. The stage copies every
+gate of each such path, from a port's input buffer to a clock gate's enable
+that misses 10 ps of slack, to the mean position of the clock gates that it
+feeds. Each copy reads the copied gate before it and the original nets on its
+other inputs, so the logic is unchanged. The stage then repairs hold, places
+the new cells and routes the nets that changed. The third round is left out
+because on release 1.1's layout its setup repair stops with RSZ-0074, while
+rebuffering a gate of the same ``sr_ready`` path.
+
 The bank's hand-off adds the end of the merge to the path from the bank to
 the head and back into the bank's load, which already carried the merge
 register's state. The head's read issue takes the bank's term for a merge

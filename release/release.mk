@@ -32,7 +32,52 @@ RELEASE_MAKE = $(MAKE) --no-print-directory -f $(RXE_ROOT)/Makefile FLOW_BUILD=$
   VERILOG_FILES="$$(ls $(RELEASE_SRC)/rtl/*.sv | sort | tr '\n' ' ')" EARLY_CONFIG=$(RELEASE_CONFIG)
 
 release-gds: release-src
-	$(RELEASE_MAKE) $(RELEASE_FLOW)/6_final.gds
+	$(RELEASE_MAKE) $(RELEASE_FLOW)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(RELEASE_CLOSE)/6_final.odb
+	@if [ $(RELEASE_CLOSE)/6_final.gds -ot $(RELEASE_CLOSE)/6_final.odb ]; then \
+	  rm -rf $(RELEASE_CLOSE)/6_final.gds $(RELEASE_CLOSE)/views; fi
+	$(RELEASE_CLOSE_MAKE) $(RELEASE_CLOSE)/6_final.gds
+
+# Closing stage on the second timing round's layout, then release 1.0's final stage, in a folder of their own
+# The flow's third round stops with RSZ-0074 on release 1.1's layout, in a rebuffer of the sr_ready path that
+# the closing stage copies, so release 1.1 takes the second round's layout. The folder takes the flow's settings
+# and platform. A make on it names its final files with -o, so that the flow's rules never try to build them
+# from stages that the folder does not hold, and so a GDS or views older than the final database are removed
+# before that make.
+RELEASE_CLOSE = $(RELEASE_BUILD)/close
+RELEASE_CLOSE_MAKE = $(MAKE) --no-print-directory -f $(RXE_ROOT)/Makefile FLOW_BUILD=$(RELEASE_CLOSE) \
+  VERILOG_FILES="$$(ls $(RELEASE_SRC)/rtl/*.sv | sort | tr '\n' ' ')" EARLY_CONFIG=$(RELEASE_CONFIG) \
+  -o $(RELEASE_CLOSE)/6_final.odb -o $(RELEASE_CLOSE)/settings.tcl
+
+# Run one stage of the closing folder: $(1) is the script, $(2) the log's name, $(3) its variables
+define close_stage
+	@mkdir -p $(RELEASE_CLOSE)/logs $(RELEASE_CLOSE)/reports
+	@echo "release: $(2) started"
+	@cd $(RELEASE_CLOSE) && start=$$(date +%s) && \
+	  ( FLOW_BUILD=$(RELEASE_CLOSE) RXE_ROOT=$(RXE_ROOT) $(3) openroad -no_init -threads $(FLOW_THREADS) -exit \
+	    $(1); echo $$? > logs/$(2).status ) 2>&1 | tee logs/$(2).log | grep --line-buffered '^flow:' ; \
+	  status=$$(cat logs/$(2).status); \
+	  echo "release: $(2) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  if [ "$$status" != 0 ]; then tail -20 logs/$(2).log; exit 1; fi
+endef
+
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(RELEASE_CLOSE)))
+
+$(RELEASE_CLOSE)/settings.tcl: $(RELEASE_FLOW)/settings.tcl
+	@mkdir -p $(RELEASE_CLOSE)
+	ln -sfn $(RELEASE_FLOW)/platform $(RELEASE_CLOSE)/platform
+	cp $< $@
+
+$(eval $(call stamp_rule,release_cones,$(RXE_ROOT)/release/5_5_cones.tcl $(RXE_ROOT)/eco/procs.tcl \
+  $(RXE_ROOT)/eco/reroute.tcl $(RXE_ROOT)/flow/5_3_eco.tcl $(RXE_ROOT)/flow/5_3_eco_route.tcl $(FLOW_COMMON)))
+$(RELEASE_CLOSE)/5_5_cones.odb: $(RELEASE_FLOW)/5_4_eco.odb $(RELEASE_CLOSE)/settings.tcl $(call stamp,release_cones)
+	$(call close_stage,$(RXE_ROOT)/release/5_5_cones.tcl,5_5_cones,RELEASE_START=$(RELEASE_FLOW)/5_4_eco.odb)
+
+$(eval $(call stamp_rule,release_final,$(RXE_ROOT)/eco/4_final.tcl $(RXE_ROOT)/flow/6_1_final.tcl $(FLOW_COMMON)))
+$(RELEASE_CLOSE)/6_final.odb: $(RELEASE_CLOSE)/5_5_cones.odb $(call stamp,release_final)
+	$(call close_stage,$(RXE_ROOT)/eco/4_final.tcl,6_1_final,ECO_INPUT=5_5_cones)
+
+endif
 
 # Outline and pins of release 1.0, which release 1.1 keeps so that its abstract takes the same place
 # The table is written from release 1.0's grid stage, which adds the supply pins, and no later stage moves a pin.
@@ -55,8 +100,8 @@ pins-check-bad: $(PINS_ODB)
 
 # From a clean checkout: the flow to GDS, then the sign-off run, the own checks and the views side by side.
 # Each runs whatever the others give, and any one failing fails the target.
-signoff: release-src
-	$(RELEASE_MAKE) $(RELEASE_FLOW)/6_final.gds power-sources-check pins-check
+signoff: release-gds
+	$(RELEASE_CLOSE_MAKE) power-sources-check pins-check
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target release-signoff-run release-own-checks \
 	  release-views-check
 
@@ -65,17 +110,17 @@ release-signoff-run:
 
 # The own checks run in a make of tests/own.mk alone, whose checks start makes of their own
 release-own-checks: release-src
-	$(MAKE) --no-print-directory -f $(RXE_ROOT)/tests/own.mk SHELL=/bin/bash OWN_FLOW=$(RELEASE_FLOW) \
+	$(MAKE) --no-print-directory -f $(RXE_ROOT)/tests/own.mk SHELL=/bin/bash OWN_FLOW=$(RELEASE_CLOSE) \
 	  OWN_BUILD=$(RELEASE_BUILD)/own_checks OWN_RTL=$(RELEASE_SRC)/rtl own-checks
 
 release-views: release-src
-	$(RELEASE_MAKE) views
+	$(RELEASE_CLOSE_MAKE) views
 
 release-views-check: release-src
-	$(RELEASE_MAKE) views-check
+	$(RELEASE_CLOSE_MAKE) views-check
 
 release-layout-image: release-src
-	$(RELEASE_MAKE) layout-image
+	$(RELEASE_CLOSE_MAKE) layout-image
 
 # CI: synthesis alone, then the flow through scan stitching and its checks
 ci-release-flow: release-src

@@ -1,18 +1,20 @@
 # Salmonberry-RXE release 1.1 sign-off configuration
-# Release 1.1 is laid out by a run of the flow from the patched copy that make release-src writes. The limits are
-# release 1.0's.
+# Release 1.1 is laid out by a run of the flow from the patched copy that make release-src writes, and closed by a
+# stage of its own (release/5_5_cones.tcl). The limits are release 1.0's.
 include = ["signoff/rxe.limits.toml", "signoff/rxe.power.toml"]
 name = "rxe-1.1"
 design = "build/release/src/design.json"
 
-# Flow results; -D flow=FOLDER judges another build
+# Flow results, with the final layout from the closing stage's folder; -D flow=FOLDER -D close=FOLDER judge
+# another build
 [vars]
 flow = "build/release/flow"
+close = "build/release/close"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$close/6_final.odb"
+gds = "$close/6_final.gds"
 
 # Macros with own simulation models
 [[macro]]
