@@ -457,5 +457,7 @@ listed as a miss.
      - Interface, Ports and Plan, Port budgets name both paths, and the
        port budget of ``wb_ready`` covers the crossing.
      - run ``route-11``: the worst ``wb_ready`` path after placement has
-       +120.5 ps. Sign-off ``slack`` on release 1.1's final layout has not
-       run yet
+       +120.5 ps. The ``sr_ready`` enable cone missed by 55.6 ps after the
+       timing rounds, and release 1.1's closing stage copies it beside its
+       clock gates. Sign-off ``slack`` on the final layout passes in every
+       mode and corner

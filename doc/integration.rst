@@ -479,10 +479,10 @@ It is laid out by a new run of release 1.0's flow, so the outline and every
 pin shape are release 1.0's, which ``make pins-check`` holds it to, while the
 cells and their places are its own. The abstract and the pins above serve
 both releases, but the timing views, the clock arrivals and the power are
-release 1.1's own. Its layout is in ``build/release/flow``, and ``make
-release-views`` writes its views into ``build/release/flow/views/`` as ``make
-views`` does for release 1.0. No final layout of release 1.1 has been built
-yet, so none of its views has been written or checked.
+release 1.1's own. Its final layout is in ``build/release/close``, and ``make
+release-views`` writes its views into ``build/release/close/views/`` as ``make
+views`` does for release 1.0. None of release 1.1's views has been written or
+checked yet.
 
 Open items
 ----------

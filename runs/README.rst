@@ -236,13 +236,14 @@ something.
      - 79,175 after synthesis
      - 234.9 x 187.9
    * - ``route-11``
-     - release 1.1 by the flow, the final repair (commit 7b6682f's patched copy)
-     - detailed route (the timing ECO rounds had not run when the sitting ended)
-     - +29.0 place, +6.5 after the tree, -26.2 after the global route's repair, -59.3 routed and extracted
-     - -223.4 after the global route's repair, -1,848.7 routed and extracted
-     - +3.2 after the global route's repair
+     - release 1.1 by the flow, the final repair (commit 7b6682f's patched copy), two timing rounds, then the
+       closing stage and the final stage by ``make release-gds``
+     - GDS; sign-off timing checks only (the third round stopped with RSZ-0074)
+     - +29.0 place, -26.2 after the global route's repair, -55.6 after round 2, +5.5 final (flow); sign-off slack passes
+     - -369.1 after round 2, 0 final (flow)
+     - +5.1 final (flow); sign-off slack passes
      - 0
-     - 0 router markers, 0 antenna violations
+     - 0 router markers, 0 antenna violations after every route
      - 79,204 after synthesis
      - 234.9 x 187.9
 
@@ -284,5 +285,5 @@ Records
   sign-off, and the memory of two routes side by side
 - ``rate-1.rst``: store rates of release 1.1 before and after the hand-off repairs, against answer and grant latency
 - ``route-10.rst``: release 1.1's first run of the flow, stopped at the global route for an RTL miss
-- ``route-11.rst``: release 1.1's run of the flow on the final repair
+- ``route-11.rst``: release 1.1's run of the flow on the final repair, its timing rounds and its closing stage
 - ``mutant-2.rst``: equivalence proof of release 1.1's surviving request synchronizer mutant

@@ -57,33 +57,170 @@ into the enables of the cloned ``u_snoop.u_output_data_gate`` gates, and into tw
     u_snoop.u_output_data_gate.u_icg_clone_4/ENA (ICGx4DC_ASAP7_75t_SL) 1313.90 1339.99  -26.09 (VIOLATED)
     u_tag_array.hold_bits[74]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1389.23 1406.91  -17.68 (VIOLATED)
 
-The first timing ECO round started at the end of the detailed route and had extracted the routed layout, trimmed
-the clock pads and begun its repair when the sitting ended::
+The flow's timing ECO rounds ran on the routed layout, the first from 21:07 on the next day after the sitting had
+stopped it, since it resumed from the routed database ``5_2_route.odb``. Its first lines equalled the stopped
+attempt's.
 
-    flow: routed, extracted: setup WNS -59.3 ps, TNS -1848.7 ps, hold WNS -2.9 ps (-2.9 ps with scan_en free), 248 slew and 0 cap misses
-    flow: took out 625 clock delay pads
-    flow: split 5 clock leaves
-    flow: after the clock trim: setup WNS -60.9 ps, TNS -2039.2 ps, hold WNS -13.6 ps (-13.6 ps with scan_en free), 248 slew and 0 cap misses
+.. list-table:: timing ECO rounds, flow figures (setup at SS, hold at the worst corner)
+   :header-rows: 1
 
-``route-9``'s first round read -26.6 ps, TNS -479.7 ps and 189 slew misses at the same point, and its three rounds
-ended at +15.2 ps. Whether ``route-11``'s rounds close is not known yet. The round's database was not written, so
-the run resumes from the routed database ``5_2_route.odb``.
+   * - step
+     - round 1
+     - round 2
+     - round 3
+   * - routed and extracted: setup, TNS, hold (ps); slew misses
+     - -59.3, -1,848.7, -2.9; 248
+     - -157.1, -2,393.5, -7.5; 59
+     - -55.6, -369.1, +2.2; 0
+   * - clock pads taken out; leaves split
+     - 625; 5
+     - 21; 1
+     - 12; 0
+   * - nets split for slew; misses left after repair_design
+     - 75; 23
+     - 15; 15
+     - 0; 0
+   * - setup repair
+     - +9.8 ps
+     - -28.6 ps, TNS -103.9 ps
+     - stopped with RSZ-0074
+   * - cells added in all; nets rerouted
+     - -334; 1,026
+     - 65; 245
+     - none
+   * - time
+     - 67.7 min
+     - 60.8 min
+     - 13.6 min to the stop
+
+Round 1 repaired to +9.8 ps, and its routed layout read -157.1 ps. The worst path ran from
+``u_snoop.match_address[14]`` through ``net14953``, which drives nine loads from the west edge at x = 19.7 um to
+x = 112.5 um. The round had added one load to it, and its new route was 288 um long against 201 um before, with
+226.7 ps of wire delay and 679 ps of slew at the farthest buffer. Round 2 split it and the other slow nets, and its
+routed layout (round 3's first line) missed setup only at the ten west clock gates of
+``u_snoop.u_output_data_gate``, by 25.2 to 55.6 ps. The next endpoint had +7.9 ps::
+
+    u_snoop.u_output_data_gate.u_icg_clone_3/ENA (ICGx8DC_ASAP7_75t_SL) 1316.94 1372.52  -55.58 (VIOLATED)
+    u_snoop.u_output_data_gate.u_icg_clone_2/ENA (ICGx8DC_ASAP7_75t_SL) 1321.17 1370.07  -48.90 (VIOLATED)
+    ...
+    u_snoop.u_output_data_gate.u_icg/ENA (ICGx4DC_ASAP7_75t_SL) 1353.07 1378.29  -25.22 (VIOLATED)
+    u_tag_array.hold_bits[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1408.39 1400.44    7.94 (MET)
+
+These enables come from ``sr_ready``, which enters at the west edge at (0, 51.0) um. Its three gates
+(``_108297_``, ``_123310_`` and ``_125999_``) stood at x = 133 to 137 um, among the snoop unit's other loads, and the
+clock gates at x = 2 to 12 um beside the ``sr_data`` flops, so the path crossed the die twice. On round 1's routed
+layout, of the 498 ps from the port to the enable of ``u_icg_clone_3``, seven buffers and the wires took 380 ps and
+the three gates 118 ps. Round 2's repair sized gates and swapped
+pins and ended at -28.6 ps, since it never moves a gate or copies a cone. Round 3's repair then stopped in a
+rebuffer of ``_108297_``::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_108297_/Y' and net '_051960_' at grid (136515, 52155): found route to 1 pins, expected 7
+
+The closing stage
+-----------------
+
+Release 1.1 now takes a closing stage of its own in place of the third round (``release/5_5_cones.tcl``, Plan,
+Release 1.1). It copies the gates of each path from a port's input buffer to a clock gate's enable that misses
+10 ps, places the copies at the mean of their clock gates, moves the enables there, repairs hold and routes the
+changed nets. Release 1.0's final stage then runs on its result in ``build/release/close``.
+
+For it, this run's build folder was copied into ``build/release/flow`` of the main checkout, with the folder's
+path in ``settings.tcl`` written anew and the file's date kept. ``make signoff SIGNOFF_THREADS=6
+SIGNOFF_FLAGS=--record`` found every stage through round 2 up to date and ran the closing stage, the final stage,
+the GDS, the pin and feed-point checks and then the sign-off run, the own checks and the views check::
+
+    flow: routed, extracted: setup WNS -55.6 ps, TNS -369.1 ps, hold WNS 2.2 ps (2.2 ps with scan_en free), 0 slew and 0 cap misses
+    flow: found 1 enable cones from ports over 10 clock gates
+    flow: copied _108297_ as cone_copy_1, _123310_ as cone_copy_2, _125999_ as cone_copy_3 from net678 to 10 clock gates at 6.9 86.4 um
+    flow: after the cone copies: setup WNS 7.9 ps, TNS 0.0 ps, hold WNS 2.2 ps (2.2 ps with scan_en free), 0 slew and 0 cap misses
+    flow: after hold repair: setup WNS 7.9 ps, TNS 0.0 ps, hold WNS 5.1 ps (5.1 ps with scan_en free), 0 slew and 0 cap misses
+    flow: the stage added 10 cells
+    flow: rerouting 24 nets, 0 of them for a wire split on their own pin
+
+The first form of the stage, shown above, copied only the gates of each enable's worst path and joined the
+copies' other inputs to the original nets. Its routed layout took 49.9 minutes, with 0 router markers and 0
+antenna violations, and the final stage's extraction read -246.6 ps, TNS -9,182.1 ps and hold +5.1 ps. The copy of
+``_125999_`` also reads ``_108510_`` (AOI211x1), which ``sr_ready`` reaches through ``_074779_`` at the east. That gate
+now drove a wire to the west edge::
+
+     6   15.83  177.90   52.39 1073.37 ^ _074779_/Y (NOR2x2_ASAP7_75t_SL)
+     4   39.05  571.33  142.73 1216.11 v _108510_/Y (AOI211x1_ASAP7_75t_SL)
+    10   17.71   80.83  340.18 1556.29 v cone_copy_3/Y (OR3x4_ASAP7_75t_SL)
+                 81.12    3.11 1559.40 v u_snoop.u_output_data_gate.u_icg_clone_3/ENA (ICGx8DC_ASAP7_75t_SL)
+
+The stage had timed that net on its extracted wire from before the copy, and so read +7.9 ps. The sign-off run,
+own checks and views that ``make signoff`` had started on this layout were stopped. The stage now copies every gate
+behind the enables that the port reaches, whether on the worst path or not, and joins the copies' other inputs
+through a buffer beside each driver, so that no original net takes the long wire.
+
+The first ``make release-gds`` with the second form was stopped at its route: the cone search had reused the name
+of the record of net pins that the incremental route compares against, so it took the wires off all 90,717 nets.
+The variable was renamed, and the next ``make release-gds`` started at 01:32.
+
+The second form, from the same start::
+
+    flow: found 10 clock-gate enables that miss 10.0 ps from 1 ports
+    flow: copied 5 gates of the cone from sr_ready, with 6 buffers on its other inputs, to 10 clock gates at 6.9 86.4 um
+    flow: after hold repair: setup WNS 7.9 ps, TNS 0.0 ps, hold WNS 5.1 ps (5.1 ps with scan_en free), 0 slew and 0 cap misses
+    flow: the stage added 18 cells
+    flow: rerouting 34 nets, 0 of them for a wire split on their own pin
+    flow: detailed route done, 0 markers
+    release: 5_5_cones took 2560 s, exit 0
+    flow: extracted: setup WNS 5.5 ps, TNS 0.0 ps, hold WNS 5.1 ps
+    release: 6_1_final took 416 s, exit 0
+
+The final stage's extraction reads +5.5 ps of setup at SS and +5.1 ps of hold. The ten clock gates' enables no
+longer appear among the worst 20 endpoints, and the worst are the tag array's hold flops, which round 2 had left at
++7.9 ps::
+
+    u_tag_array.hold_bits[32]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1410.34 1404.84    5.50 (MET)
+    u_tag_array.hold_bits[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1408.48 1400.46    8.02 (MET)
+
+The first ``make release-gds`` after the final stage kept the first form's GDS, since the closing folder's make
+treats the final database as old. ``release-gds`` now removes a GDS and views older than the final database, and
+the GDS was merged again.
+
+Checks of the final layout
+--------------------------
+
+``signoff run signoff/rxe_1_1.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 8
+--out build/signoff/route-11-timing`` ran on the final layout beside ``make release-own-checks``. The lines that it
+had printed when this record was written::
+
+    FAIL  electrical   7 of 13 items passed, 432 s
+            fail slew/func/SS: 5 pins over; worst cone_copy_5/A 0.4906 ns (at most 0.32), cone_copy_3/A 0.4905 ns (at most 0.32)
+            fail slew/func/TT: 3 pins over; worst cone_copy_5/A 0.472 ns (at most 0.32), cone_copy_3/A 0.4719 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 436 s
+    PASS  slack        36 of 36 items passed, 440 s
+    PASS  corners      11 of 11 items passed, 440 s
+
+Setup, hold, recovery, removal and gating slack pass in every mode at every corner. The slew misses are the closing
+stage's own: the copies' inputs that the stage joins through a BUFx4f beside each driver, about 130 um east of the
+copies, see 466 to 491 ps against the 320 ps limit in both modes. The stage times those new wires without
+parasitics, so it did not see them. A stronger side buffer, or one placed halfway, is the next fix.
+
+.. list-table:: own checks (``make release-own-checks``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock insertion and skew
+     - **fail**: 355.5 ps latest at SS against 350 ps (``bank[0].u_bank`` output flops), skew 67.1 ps; FF 257.7 and
+       51.9 ps
+   * - clock slew, SLVT share, no upper metal
+     - pass
+   * - four-state reset, RTL and final netlist
+     - pass
+   * - scan shift
+     - pass
+
+The insertion miss was there before the closing stage: the tree after round 2 already put the latest leaf at
+355.5 ps (``clock round 1: leaves 291.5 to 355.5 ps at SS``), and the pad trim has nothing left to take out on that
+branch. ``route-9`` ended at 341.7 ps.
 
 Not run
 -------
 
-The timing ECO rounds, the final stage, the GDS, the sign-off run, the own checks and the views of this layout.
-
-The worst path from ``wb_ready`` after detailed placement, with an ideal clock and placement parasitics, goes
-into the head's ``read_pinned`` flop through the pinned buffer's free term with +120.5 ps of slack::
-
-    410.0  410.0 ^ input external delay
-     68.0  481.4 ^ input1010/Y (BUFx2_ASAP7_75t_L)
-    130.3  611.7 ^ _105619_/Y (OR2x2_ASAP7_75t_R)
-    ...
-     32.4  996.9 v _122827_/Y (OA21x2_ASAP7_75t_R)
-           996.9 v u_head.read_pinned$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
-           120.5   slack (MET)
-
-``signoff run signoff/rxe_1_1.toml --only gatesim -D flow=`` this run's folder passed all 12 bench runs on the
-synthesis netlist from four start states, and failed on the final netlist, which did not exist yet.
+The other sign-off checks (bench on the netlists, equivalence, structure, crossings, the layout and deck checks,
+power, IR drop and record) and the views. Of the checks started, ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` were still running when this record was written, so their verdicts are not known.

@@ -11,7 +11,8 @@ built on ASAP7 with the metal stack cut at M7 and timed at 850 MHz at the slow c
 The picture shows the final layout of run `route-9`, release 1.0 (`make layout-image` draws it from the final DEF): the
 store-queue macros in the west band, the bank quad in the north-east with each mask macro beside its data macro,
 and the standard cells between them (flops and clock gates dark blue, buffers green, other cells and fill light
-blue, the hatched band a placement blockage).
+blue, the hatched band a placement blockage). `doc/images/layout_1_1.png` is release 1.1's final layout from run
+`route-11`, drawn the same way by `make release-layout-image`.
 
 ## Status
 
@@ -23,37 +24,41 @@ every own check and the views check pass. During the run the checkout was moved 
 Release 1.1 adds the SNOOP_DATA counter (0x20) and ID 0x52584502, and mends three faults of release 1.0 at its
 ports: a bank now takes its next line in the cycle its merge ends, the pinned buffer in the cycle the `wb_` stage
 takes its line, and a main reset no longer cuts short or repeats a register read in flight (`doc/plan.rst`,
-Release 1.1). It is laid out by a new run of release 1.0's flow from a patched copy of release 1.0's sources, and
-it is **not signed off**: no final layout of it has been built yet. Its first run `route-10` (`runs/route-10.rst`)
-was stopped at the global route when the bench found a rate miss that the final repair mends. The second,
-`route-11` (`runs/route-11.rst`), on the final RTL, had finished its detailed route when the sitting ended. The bench, coverage and mutants of
-release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`).
+Release 1.1). It is laid out by a new run of release 1.0's flow from a patched copy of release 1.0's sources,
+through the flow's second timing round, and then closed by a stage of its own that copies the `sr_ready` enable
+cone beside its clock gates (`doc/plan.rst`, Release 1.1). It is **not signed off**. Its first run `route-10`
+(`runs/route-10.rst`) was stopped at the global route when the bench found a rate miss that the final repair
+mends. The second, `route-11` (`runs/route-11.rst`), on the final RTL, reached GDS by the committed flow, and the
+final stage's extraction reads +5.5 ps of setup and +5.1 ps of hold. Sign-off's `slack` passes on it in every mode
+and corner, but `electrical` fails on five slew misses that the closing stage made, and the own check of clock
+insertion fails at 355.5 ps against 350 ps. The rest of its sign-off has not run. The bench, coverage and
+mutants of release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`).
 
 ## Targets and results
 
-Release 1.0's figures are from run `route-9` (commit 47e52ce, sign-off and own checks). Release 1.1 has no final
-layout yet. Its bench figures are from run `rate-1`, and its layout figures from the stages that `route-11` had
-finished.
+Release 1.0's figures are from run `route-9` (commit 47e52ce, sign-off and own checks). Release 1.1's bench figures
+are from run `rate-1`, and its layout figures from `route-11`'s final layout: the flow's own reports and the
+sign-off timing checks named in the table. The rest of its sign-off run, its own checks and its views have not run.
 
 | target | specification | release 1.0 (`route-9`) | release 1.1 (not signed off) |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | not yet measured on an extracted layout; `route-11`: +29.0 ps after detailed placement, -26.2 ps after the global route's repair, -59.3 ps routed and extracted before the first timing ECO round's repair (`route-9`: -26.6 ps there) |
-| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | not yet measured |
-| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC; not yet timed on a routed layout |
-| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | `route-11`: no overflow, 0 router markers and 0 antenna violations after the detailed route; sign-off not run |
-| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | not yet measured |
-| clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | not yet measured |
-| SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | not yet measured |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | met: sign-off `slack` passes in every mode and corner (`route-11`); the final stage's extraction reads +5.5 ps at SS |
+| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | met: sign-off `slack` passes at every corner (`route-11`); +5.1 ps in the final stage's extraction |
+| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC, timed by sign-off `slack` on the final layout (`route-11`); port skew (`clocks`) not yet known |
+| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | `route-11`: no overflow; 0 router markers and 0 antenna violations after the detailed route, both timing rounds and the closing stage; sign-off `routing`, `drc` and `lvs` not run |
+| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | **missed**: 355.5 ps insertion and 67.1 ps skew at SS, 257.7 and 51.9 ps at FF (`route-11`, own check) |
+| clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | own check 107.2 ps worst at every tree pin (`route-11`); sign-off `electrical` fails on five data pins of the closing stage's copies, 491 ps against 320 ps |
+| SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | 9.5% of 88,602 logic cells (`route-11`) |
 | outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% (`route-3`, outline frozen) | the same core, 49.7% at the floorplan; outline and all 1,367 pin shapes equal release 1.0's (`make pins-check`, `route-11`) |
-| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | not yet measured |
+| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | no shape above M7 (`route-11`) |
 | hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; 44 port paths within 0.38 ps of flat timing at SS and FF (`make views-check`) | not yet built |
 | static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at 116.8 mW (macros 89.3 mW) | not yet measured |
-| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | eight chains stitched, 18,827 scan flops (`route-11`); shift not yet simulated |
-| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | RTL passes (`rate-1`); final netlist not yet built |
+| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | eight chains stitched, 18,827 scan flops; every chain shifts (`route-11`) |
+| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | RTL and final netlist pass (`route-11`) |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | assertion in every bench run, passing (`rate-1`) |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 (bench `test=workload`) | 500, 1,000, 1,000 (`test=workload`); 500 with answers at 11 and grants at 168 cycles (`test=store_rate`), 250 into one bank and 500 over two (`merge_rate`), 500 owned lines (`pinned_rate`), all from `rate-1` |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | 99.8% and 99.7%; 30 of 30 and 18 of 20 (`rate-1`) |
-| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,204 cells after synthesis (`route-11`); final count not yet taken |
+| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,204 cells after synthesis, 88,602 logic cells routed, 14 macros (`route-11`) |
 
 The size is 60 to 100% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
@@ -70,12 +75,12 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; nothing of it is kept here.
 | `make ci` | the test command, its parts side by side: lock, design and bench of release 1.0 and lock, design, bench, coverage and mutants of release 1.1 by `signoff`, release 1.1's flow through global placement and scan stitching with its landing checks, `signoff --early` on the placed database, the floorplan, scan and pin checks, and the own checks on their bad inputs |
 | `make signoff` | release 1.1 from the committed files: the patched copy of the sources, the flow to GDS, the pin check, then the `signoff` run, the own checks and the views check side by side; each stage reruns only when its sources change, and the target fails if any part fails |
 | `make signoff-1.0` | the same for release 1.0, from the frozen sources in `rtl/` and `tb/` |
-| `make release-src`, `make release-gds` | release 1.1's patched copy in `build/release/src`, and its flow to GDS in `build/release/flow` |
+| `make release-src`, `make release-gds` | release 1.1's patched copy in `build/release/src`, and its layout to GDS: release 1.0's flow through its second timing round in `build/release/flow`, then release 1.1's closing stage and release 1.0's final stage in `build/release/close` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | release 1.0's flow up to a stage (`make eco` runs the three rounds of the routed-design timing ECO) |
 | `make release-layout-image`, `make layout-image` | the picture of release 1.1's or release 1.0's final layout (`doc/images/layout.png` is release 1.0's) |
 | `make release-views`, `make release-views-check`, `make views`, `make views-check` | the hand-off views of release 1.1 or 1.0, and their check |
 | `make pins-check` | release 1.1's outline and pin shapes against release 1.0's table `tests/cases/pins/release_1_0.txt` (written by `make pins-table` from release 1.0's grid stage) |
-| `make mutant-proof` | the equivalence proof of the one surviving mutant (outside CI, about 30 minutes on 4 jobs) |
+| `make mutant-proof` | the equivalence proof of release 1.0's surviving mutant of the snoop buffer gate (outside CI, about 30 minutes on 4 jobs) |
 | `make mutant-proof-sync`, `make mutant-proof-sync-bad` | the equivalence proof of release 1.1's surviving request synchronizer mutant, and the same proof on a bad input that must fail (outside CI, about two minutes) |
 | `make release-own-checks`, `make own-checks` | the project's own checks on release 1.1's or release 1.0's final layout |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
@@ -89,8 +94,10 @@ incremental routes, 8 for the final stage and 40 for sign-off on 8 jobs, about 5
 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
 The SNOOP_DATA ECO on release 1.0's final layout (`doc/plan.rst`, The SNOOP_DATA ECO) stays in `eco/` with its
-configuration `signoff/rxe_eco.toml`. Release 1.1's copy takes its RTL and bench patches, but its scripts are
-outside the build and CI. They run at commit 2320381, where `make signoff` builds release 1.0 and then the ECO.
+configuration `signoff/rxe_eco.toml`. Release 1.1's copy takes its RTL and bench patches, and its closing stage
+takes the ECO's procedures (`eco/procs.tcl`), its incremental route (`eco/reroute.tcl`) and its final stage
+(`eco/4_final.tcl`). The ECO's other scripts are outside the build and CI. They run at commit 2320381, where `make
+signoff` builds release 1.0 and then the ECO.
 
 ## Own checks
 
@@ -127,16 +134,17 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
 
 ## Not done yet
 
-- Release 1.1 is not signed off, and has no final layout yet. Its release run is one `make signoff
-  SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, which lays out
-  release 1.1 alone. At `route-9`'s pace that is about 5.4 hours to the verdict. On 2026-12-27 the stages of
-  `route-10` and `route-11` took 1.0 to 1.85 times as long, which would put it at 6 to 9 hours.
-- `route-11` read -26.2 ps after the global route's repair, 20 ps worse than `route-9` on the same `sr_ready`
-  paths into the snoop unit's output data gates and the tag array's hold flops, and -59.3 ps once routed and
-  extracted, against `route-9`'s -26.6 ps. Its three timing ECO rounds on the routed layout have not run, so
-  whether it closes as `route-9` did is not known.
-- Release 1.1's bench has not run on its netlists, and its own checks and views have not run, since no final
-  layout of it exists. The four-state reset check passes on its RTL (`make release-own-checks` has not run).
+- Release 1.1 is not signed off. `route-11`'s final layout has had only the sign-off timing checks listed in the
+  targets table and the own checks noted there. Its release run is one `make signoff SIGNOFF_THREADS=8
+  SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder. At `route-11`'s pace (about 6 hours
+  20 minutes from synthesis to the GDS, with two timing rounds and the closing stage) and 40 to 60 minutes of
+  sign-off, that is about 7 to 7.5 hours.
+- The flow's third timing round stops with RSZ-0074 on release 1.1's layout, so release 1.1 skips it. Its closing
+  stage copies only cones from input ports into clock-gate enables. A miss of another kind after the second round
+  would be left to sign-off.
+- `route-11` was built in a copy of the tree and its build folder then moved into `build/release/flow`, with the
+  folder's path in `settings.tcl` written anew. Every stage through the second timing round was found up to date.
+- Release 1.1's bench has not run on its final netlist, and its views have not been written or checked.
 - The bench's check that the read data stay steady while `reg_clk` captures them sees signals inside the design,
   so it runs only in a build by hand with `RXE_INTERNAL_CHECKS` defined. Sign-off's RTL and netlist runs keep the
   port checks of `read_across_reset`.
@@ -148,7 +156,7 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
   next extraction. Three rounds are what close it, and each takes 42 to 50 minutes whatever the count of nets.
 - Holding the tag array and snoop unit to the plan's middle column with their compare logic was not tried (a
   region of their registers alone was rejected, `runs/place-6.rst`). The snoop match stage meets timing.
-- CI took 43 minutes (2,609 s) at its last landing, against the 20-minute aim. Synthesis and global placement,
+- CI took 46 minutes (2,787 s) at its last landing, against the 20-minute aim. Synthesis and global placement,
   which run one after the other, take most of it, and release 1.1's mutants run beside them.
 - Some code repeats, and is left so. In release 1.0's frozen flow, `flow/5_3_eco_route.tcl` repeats the antenna
   step of `flow/5_2_route.tcl`, the arrival helper of `flow/clock_trim.tcl` repeats that of `flow/4_1_cts.tcl`,
@@ -157,7 +165,8 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
   design, folder and read-data crossing, as `signoff/rxe_eco.toml` does. The ECO's `eco/3_round.tcl`, `eco/reroute.tcl` and
   `eco/procs.tcl` repeat the extraction, the legalization, the wire clearing and the route loop of
   `flow/5_3_eco.tcl`, whose procedures they read from that file but whose top-level steps they cannot,
-  `eco/1_cones.tcl` repeats the netlist reading of `flow/2_1_scan.tcl`, and the GDS rule of `eco/eco.mk` repeats
+  `eco/1_cones.tcl` repeats the netlist reading of `flow/2_1_scan.tcl`, `release/5_5_cones.tcl` repeats the
+  extraction and the loading of `eco/3_round.tcl` and `eco/2_patch.tcl`, and the GDS rule of `eco/eco.mk` repeats
   that of `flow/flow.mk`. `tests/mutant/snoop_banks.sv` and `tests/mutant/reg_port_slice.sv` repeat the wiring of
   the snoop unit and of the register units in `rtl/rxe.sv`, and the bench's stimulus settings blocks repeat each
   other, which reads more plainly than a shared helper.
