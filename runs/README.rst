@@ -239,9 +239,9 @@ something.
      - release 1.1 by the flow, the final repair (commit 7b6682f's patched copy), two timing rounds, then the
        closing stage and the final stage by ``make release-gds``
      - GDS; sign-off timing checks only (the third round stopped with RSZ-0074)
-     - +29.0 place, -26.2 after the global route's repair, -55.6 after round 2, +5.5 final (flow); sign-off slack passes
+     - +29.0 place, -26.2 after the global route's repair, -55.6 after round 2, +5.5 final (flow), +5.1 (sign-off)
      - -369.1 after round 2, 0 final (flow)
-     - +5.1 final (flow); sign-off slack passes
+     - +5.1 final (flow), +5.1 (sign-off, every corner)
      - 0
      - 0 router markers, 0 antenna violations after every route
      - 79,204 after synthesis

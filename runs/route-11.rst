@@ -184,8 +184,7 @@ Checks of the final layout
 --------------------------
 
 ``signoff run signoff/rxe_1_1.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 8
---out build/signoff/route-11-timing`` ran on the final layout beside ``make release-own-checks``. The lines that it
-had printed when this record was written::
+--out build/signoff/route-11-timing`` ran on the final layout beside ``make release-own-checks``. Its verdict lines::
 
     FAIL  electrical   7 of 13 items passed, 432 s
             fail slew/func/SS: 5 pins over; worst cone_copy_5/A 0.4906 ns (at most 0.32), cone_copy_3/A 0.4905 ns (at most 0.32)
@@ -193,8 +192,15 @@ had printed when this record was written::
     PASS  parasitics   3 of 3 items passed, 436 s
     PASS  slack        36 of 36 items passed, 440 s
     PASS  corners      11 of 11 items passed, 440 s
+    PASS  constrained  19 of 19 items passed, 1365 s
+    PASS  exceptions   3 of 3 items passed, 1365 s
+    PASS  clocks       16 of 16 items passed, 1366 s
+    PASS  sdc          21 of 21 items passed, 1368 s
+    figures: period_ns=1.176 setup_slack_ns=0.00512 hold_slack_ns=0.005105 timed_endpoints=82689 exceptions=17 excepted_endpoints=1056 max_delays_ns=11.176
+    SIGNOFF FAIL rxe-1.1 (not signed off): 7 passed; failed: electrical; not run: lock, design, bench, ...
 
-Setup, hold, recovery, removal and gating slack pass in every mode at every corner. The slew misses are the closing
+Setup, hold, recovery, removal and gating slack pass in every mode at every corner, with +5.1 ps of setup and
++5.1 ps of hold, and the clock, SDC, constraint and exception checks pass. The slew misses are the closing
 stage's own: the copies' inputs that the stage joins through a BUFx4f beside each driver, about 130 um east of the
 copies, see 466 to 491 ps against the 320 ps limit in both modes. The stage times those new wires without
 parasitics, so it did not see them. A stronger side buffer, or one placed halfway, is the next fix.
@@ -222,5 +228,4 @@ Not run
 -------
 
 The other sign-off checks (bench on the netlists, equivalence, structure, crossings, the layout and deck checks,
-power, IR drop and record) and the views. Of the checks started, ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` were still running when this record was written, so their verdicts are not known.
+power, IR drop and record) and the views.

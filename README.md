@@ -29,8 +29,8 @@ through the flow's second timing round, and then closed by a stage of its own th
 cone beside its clock gates (`doc/plan.rst`, Release 1.1). It is **not signed off**. Its first run `route-10`
 (`runs/route-10.rst`) was stopped at the global route when the bench found a rate miss that the final repair
 mends. The second, `route-11` (`runs/route-11.rst`), on the final RTL, reached GDS by the committed flow, and the
-final stage's extraction reads +5.5 ps of setup and +5.1 ps of hold. Sign-off's `slack` passes on it in every mode
-and corner, but `electrical` fails on five slew misses that the closing stage made, and the own check of clock
+final stage's extraction reads +5.5 ps of setup and +5.1 ps of hold. Sign-off's `slack`, `clocks`, `sdc`, `constrained` and
+`exceptions` pass on it (+5.1 ps of setup and hold), but `electrical` fails on five slew misses that the closing stage made, and the own check of clock
 insertion fails at 355.5 ps against 350 ps. The rest of its sign-off has not run. The bench, coverage and
 mutants of release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`).
 
@@ -42,9 +42,9 @@ sign-off timing checks named in the table. The rest of its sign-off run, its own
 
 | target | specification | release 1.0 (`route-9`) | release 1.1 (not signed off) |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | met: sign-off `slack` passes in every mode and corner (`route-11`); the final stage's extraction reads +5.5 ps at SS |
-| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | met: sign-off `slack` passes at every corner (`route-11`); +5.1 ps in the final stage's extraction |
-| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC, timed by sign-off `slack` on the final layout (`route-11`); port skew (`clocks`) not yet known |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | met: +5.1 ps at SS by sign-off `slack`, every mode and corner (`route-11`) |
+| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | met: +5.1 ps by sign-off `slack` at every corner (`route-11`) |
+| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC; sign-off `slack`, `clocks` and `sdc` pass on the final layout (`route-11`) |
 | routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | `route-11`: no overflow; 0 router markers and 0 antenna violations after the detailed route, both timing rounds and the closing stage; sign-off `routing`, `drc` and `lvs` not run |
 | clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | **missed**: 355.5 ps insertion and 67.1 ps skew at SS, 257.7 and 51.9 ps at FF (`route-11`, own check) |
 | clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | own check 107.2 ps worst at every tree pin (`route-11`); sign-off `electrical` fails on five data pins of the closing stage's copies, 491 ps against 320 ps |
