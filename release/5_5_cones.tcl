@@ -1,4 +1,4 @@
-# Enable cones beside their clock gates
+# Enable cones beside their clock gates, and the late clock branch
 
 source $::env(RXE_ROOT)/flow/common.tcl
 source $::env(RXE_ROOT)/eco/procs.tcl
@@ -40,6 +40,93 @@ report_eco_timing "routed, extracted"
 record_layout
 set cells_before [llength [$block getInsts]]
 start_incremental_route
+
+# Lift the late clock branch over the delay pad above it
+# The specification caps clock insertion at 350 ps and skew at 80 ps. After round 2 of route-11 the four clock gates
+# under clkbuf_L1_441 arrived at 344.4 to 355.5 ps at SS, as that buffer stands 43 um west of its driver
+# clkbuf_L2_440, which clkpad_871 feeds. Taking out the pad made every leaf under clkbuf_L2_440 earlier, and the
+# enables of two merge gates of bank 2 beside it then missed setup by 0.6 ps. So only the branch that holds the late
+# leaf moves: the buffer two levels below the nearest pad above a leaf later than the target is joined to the pad's
+# input, past the pad and the buffer behind it, when the tree's latest leaf less the branch's earliest, once both
+# cells' delays are gone, stays within the skew target. The branch's clock gates had at least 227 ps of setup slack
+# at their enables in route-11. The hold repair below mends the paths that leave the branch.
+source $::env(RXE_ROOT)/flow/clock_trim.tcl
+set insertion_target 345.0
+set skew_target 70.0
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+proc clock_parent {inst} {
+  set input [clock_input $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  foreach term [[$input getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+proc cell_delay {inst} {
+  return [expr {[latest_arrival [clock_output $inst]] - [latest_arrival [$inst findITerm A]]}]
+}
+proc lift_late_branches {target skew} {
+  global subtree_span leaf_times unpadded_latest
+  set block [ord::get_db_block]
+  set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+  set subtree_span {}
+  set leaf_times {}
+  set unpadded_latest 0.0
+  sta::worst_slack_cmd max
+  walk_clock_tree $root 0
+  set times [dict values $leaf_times]
+  set latest [tcl::mathfunc::max {*}$times]
+  progress [format "clock leaves %.1f to %.1f ps at SS, insertion target %.1f ps, skew target %.1f ps" \
+    [tcl::mathfunc::min {*}$times] $latest $target $skew]
+  set lifted {}
+  dict for {name time} $leaf_times {
+    if {$time <= $target} {
+      continue
+    }
+    # Walk up to the nearest pad, keeping the two cells below it, unless a branch above was lifted already
+    set chain [list [$block findInst $name]]
+    set done 0
+    while {[set parent [clock_parent [lindex $chain end]]] ne "" && ![string match clkpad_* [$parent getName]]} {
+      set done [expr {$done || [dict exists $lifted [[lindex $chain end] getName]]}]
+      lappend chain $parent
+    }
+    if {$done || [dict exists $lifted [[lindex $chain end] getName]]} {
+      continue
+    }
+    if {$parent eq "" || [llength $chain] < 2} {
+      progress [format "kept %s at %.1f ps: no pad two levels above it" $name $time]
+      continue
+    }
+    set branch [lindex $chain end-1]
+    set behind [lindex $chain end]
+    lassign [dict get $subtree_span [$branch getName]] earliest branch_latest
+    set saved [expr {[cell_delay $parent] + [cell_delay $behind]}]
+    if {$latest - ($earliest - $saved) > $skew} {
+      progress [format "kept %s: leaves %.1f to %.1f ps, %.1f ps above it to save" [$branch getName] $earliest \
+        $branch_latest $saved]
+      continue
+    }
+    set input [clock_input $branch]
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    dict set lifted [$branch getName] 1
+    progress [format "lifted %s over %s and %s: leaves %.1f to %.1f ps, %.1f ps of cells passed" [$branch getName] \
+      [$parent getName] [$behind getName] $earliest $branch_latest $saved]
+  }
+  return [dict size $lifted]
+}
+progress "lifted [lift_late_branches $insertion_target $skew_target] clock branches"
+report_eco_timing "after the clock branch lift"
 
 # Find the clock-gate enables that an input port reaches through gates far away
 # sr_ready enters at the west edge, and the gates that turn it into the enable of the sr_data stage's clock
@@ -102,10 +189,38 @@ proc cone_source {net} {
   return $net
 }
 
+# Carry a side input from its driver to the copies through a chain of buffers
+# The first buffer stands beside the driver, so that the new wire loads no original net, and a repeater follows at
+# least every side_segment along the straight line to the copies, which lies on a shortest Manhattan path. In
+# route-11 one BUFx4f beside each driver carried the side inputs about 160 um, and the copies' inputs saw up to
+# 491 ps of slew at sign-off against the 320 ps limit. Slew along an unbuffered wire grows with the square of its
+# length, so three segments of at most 60 um leave about a ninth of that.
+set side_segment 60.0
+proc side_chain {net to_x to_y suffix} {
+  global side_segment
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  lassign [[net_driver $net] getLocation] from_x from_y
+  set length [um [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set stages [expr {max(1, int(ceil($length / $side_segment)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set tag [expr {$stage ? "${suffix}_$stage" : $suffix}]
+    set buffer [odb::dbInst_create $block $master cone_side_buffer_$tag]
+    set fraction [expr {double($stage) / $stages}]
+    $buffer setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+      [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block cone_side_net_$tag]
+    [$buffer findITerm Y] connect $net
+  }
+  progress [format "side input carried %.1f um through %d buffers" $length $stages]
+  return $net
+}
+
 # Copy each port's cone to the mean of its clock gates and move their enables to the copy
 # A copied gate reads the copies of the cone's gates before it, the port's input buffer, and the other nets
-# through a buffer beside their drivers, so that the long new wire loads no original net. Buffers of the cone
-# are left out. The logic is unchanged.
+# through a chain of buffers from beside their drivers. Buffers of the cone are left out. The logic is unchanged.
 set copy_count 0
 dict for {port_name enables} $groups {
   set port_net [[$block findBTerm $port_name] getNet]
@@ -197,15 +312,8 @@ dict for {port_name enables} $groups {
       } else {
         set name [[$term getNet] getName]
         if {![dict exists $side_buffers $name]} {
-          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] \
-            cone_side_buffer_[dict size $side_buffers]_$copy_count]
-          lassign [[net_driver [$term getNet]] getLocation] x y
-          $buffer setLocation $x $y
-          $buffer setPlacementStatus PLACED
-          [$buffer findITerm A] connect [$term getNet]
-          set side_net [odb::dbNet_create $block cone_side_net_[dict size $side_buffers]_$copy_count]
-          [$buffer findITerm Y] connect $side_net
-          dict set side_buffers $name $side_net
+          dict set side_buffers $name [side_chain [$term getNet] $at_x $at_y \
+            [dict size $side_buffers]_$copy_count]
         }
         set net [dict get $side_buffers $name]
       }

@@ -69,7 +69,8 @@ $(RELEASE_CLOSE)/settings.tcl: $(RELEASE_FLOW)/settings.tcl
 	cp $< $@
 
 $(eval $(call stamp_rule,release_cones,$(RXE_ROOT)/release/5_5_cones.tcl $(RXE_ROOT)/eco/procs.tcl \
-  $(RXE_ROOT)/eco/reroute.tcl $(RXE_ROOT)/flow/5_3_eco.tcl $(RXE_ROOT)/flow/5_3_eco_route.tcl $(FLOW_COMMON)))
+  $(RXE_ROOT)/eco/reroute.tcl $(RXE_ROOT)/flow/5_3_eco.tcl $(RXE_ROOT)/flow/5_3_eco_route.tcl \
+  $(RXE_ROOT)/flow/clock_trim.tcl $(FLOW_COMMON)))
 $(RELEASE_CLOSE)/5_5_cones.odb: $(RELEASE_FLOW)/5_4_eco.odb $(RELEASE_CLOSE)/settings.tcl $(call stamp,release_cones)
 	$(call close_stage,$(RXE_ROOT)/release/5_5_cones.tcl,5_5_cones,RELEASE_START=$(RELEASE_FLOW)/5_4_eco.odb)
 
