@@ -460,4 +460,5 @@ listed as a miss.
        +120.5 ps. The ``sr_ready`` enable cone missed by 55.6 ps after the
        timing rounds, and release 1.1's closing stage copies it beside its
        clock gates. Sign-off ``slack`` on the final layout passes in every
-       mode and corner
+       mode and corner, with +6.5 ps of setup at SS, and the whole sign-off
+       run gives SIGNOFF PASS

@@ -237,13 +237,14 @@ something.
      - 234.9 x 187.9
    * - ``route-11``
      - release 1.1 by the flow, the final repair (commit 7b6682f's patched copy), two timing rounds, then the
-       closing stage and the final stage by ``make release-gds``
-     - GDS; sign-off timing checks only (the third round stopped with RSZ-0074)
-     - +29.0 place, -26.2 after the global route's repair, -55.6 after round 2, +5.5 final (flow), +5.1 (sign-off)
+       closing stage (third form, commit 5ae5ba4) and the final stage by ``make release-gds``
+     - GDS and a whole sign-off run (recorded, ``SIGNOFF PASS``), release 1.1; the third round stopped with
+       RSZ-0074
+     - +29.0 place, -26.2 after the global route's repair, -55.6 after round 2, +6.0 final (flow), +6.5 (sign-off)
      - -369.1 after round 2, 0 final (flow)
-     - +5.1 final (flow), +5.1 (sign-off, every corner)
+     - +0.1 final (flow), +0.08 (sign-off, at FF)
      - 0
-     - 0 router markers, 0 antenna violations after every route
+     - 0 router markers, 0 antenna violations after every route; sign-off ``drc`` and ``lvs`` pass
      - 79,204 after synthesis
      - 234.9 x 187.9
 
@@ -285,5 +286,6 @@ Records
   sign-off, and the memory of two routes side by side
 - ``rate-1.rst``: store rates of release 1.1 before and after the hand-off repairs, against answer and grant latency
 - ``route-10.rst``: release 1.1's first run of the flow, stopped at the global route for an RTL miss
-- ``route-11.rst``: release 1.1's run of the flow on the final repair, its timing rounds and its closing stage
+- ``route-11.rst``: release 1.1's run of the flow on the final repair, its timing rounds, its closing stage and
+  the first ``SIGNOFF PASS`` of release 1.1
 - ``mutant-2.rst``: equivalence proof of release 1.1's surviving request synchronizer mutant

@@ -180,8 +180,8 @@ The first ``make release-gds`` after the final stage kept the first form's GDS, 
 treats the final database as old. ``release-gds`` now removes a GDS and views older than the final database, and
 the GDS was merged again.
 
-Checks of the final layout
---------------------------
+Checks of the second form's layout
+----------------------------------
 
 ``signoff run signoff/rxe_1_1.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 8
 --out build/signoff/route-11-timing`` ran on the final layout beside ``make release-own-checks``. Its verdict lines::
@@ -224,8 +224,116 @@ The insertion miss was there before the closing stage: the tree after round 2 al
 355.5 ps (``clock round 1: leaves 291.5 to 355.5 ps at SS``), and the pad trim has nothing left to take out on that
 branch. ``route-9`` ended at 341.7 ps.
 
-Not run
--------
+The third form of the stage
+---------------------------
 
-The other sign-off checks (bench on the netlists, equivalence, structure, crossings, the layout and deck checks,
-power, IR drop and record) and the views.
+The third form mends both misses in the closing stage (commit 5ae5ba4):
+
+- **Side inputs.** Each side input of the copied cone now runs through a BUFx4f beside its driver and then a
+  repeater at least every 60 um along the straight line to the copies. On this layout that is three buffers on each
+  of the six side inputs, which run 149.0 to 162.0 um.
+- **The late clock branch.** The stage first tried taking ``clkpad_871`` out. A run of the stage up to its hold
+  repair, in a scratch folder, took the pad out (23.6 ps of pad) and then read -0.6 ps of setup after the cone
+  copies, at ``bank[2].u_bank.u_merge_gate.u_icg_clone_29/ENA``. That enable's path is 34 cells long, and its clock
+  gate sits under ``clkbuf_L1_444``, a sibling of the late branch, so taking the pad out cost it the pad's delay.
+  The ``make release-gds`` of that form was stopped in its detailed route.
+- **The lift.** The stage now lifts only the branch that holds the late leaf. The buffer two levels below the
+  nearest pad above a leaf later than 345 ps is joined to the pad's input, and so passes the pad and the buffer
+  behind it. It does so only when the tree's latest leaf, less the branch's earliest once both cells' delays are
+  gone, stays within 70 ps.
+
+  - Here that is ``clkbuf_L1_441``. On the second form's final layout, its four clock gates had 227.4 to 356.2 ps
+    of setup slack at their enables, so arriving earlier costs them nothing that matters.
+  - Its registers' paths out of the branch lose hold, and the stage's hold repair mends them.
+
+``make release-gds`` found every stage through round 2 up to date and ran the third form of the stage, the final
+stage and the GDS::
+
+    flow: clock leaves 291.5 to 355.5 ps at SS, insertion target 345.0 ps, skew target 70.0 ps
+    flow: lifted clkbuf_L1_441 over clkpad_871 and clkbuf_L2_440: leaves 344.4 to 355.5 ps, 50.2 ps of cells passed
+    flow: after the clock branch lift: setup WNS -55.6 ps, TNS -369.1 ps, hold WNS -26.6 ps (-26.6 ps with scan_en free), 0 slew and 0 cap misses
+    flow: side input carried 149.0 um through 3 buffers
+    ...
+    flow: copied 5 gates of the cone from sr_ready, with 6 buffers on its other inputs, to 10 clock gates at 6.9 86.4 um
+    flow: after hold repair: setup WNS 7.9 ps, TNS 0.0 ps, hold WNS 5.1 ps (5.1 ps with scan_en free), 0 slew and 0 cap misses
+    flow: the stage added 36 cells
+    flow: rerouting 59 nets, 0 of them for a wire split on their own pin
+    flow: detailed route done, 0 markers
+    flow: antenna violations after routing: 0
+    release: 5_5_cones took 3050 s, exit 0
+    flow: extracted: setup WNS 6.0 ps, TNS 0.0 ps, hold WNS 0.1 ps
+    release: 6_1_final took 413 s, exit 0
+
+The progress line counts the six buffered side inputs, not their 18 buffers. The 36 cells are the 5 copies, the
+18 side buffers and 13 hold cells.
+
+Hold came out at +0.1 ps, not the stage's +5.1 ps, on one scan path. The path runs from
+``bank[3].u_bank.merge_data[1][219]`` to ``bank[1].u_bank.out_data[230]/SI``. The capturing flop's clock runs
+through ``clkbuf_L3_439``, which now also drives the lifted branch's wire of about 60 um. The stage timed that net
+on its extraction from before the lift, so it did not see the later clock, and no repair ran after the route.
+
+Checks of the final layout
+--------------------------
+
+``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` then found the GDS up to date. It ran the feed-point and
+pin checks, and then the sign-off run, the own checks and the views check side by side, in 50 minutes::
+
+    PASS  electrical   13 of 13 items passed, 893 s
+    PASS  slack        36 of 36 items passed, 902 s
+    PASS  gatesim      24 of 24 items passed, 1725 s
+    PASS  power        4 of 4 items passed, 2049 s
+    PASS  ir           2 of 2 items passed, 2554 s
+    PASS  routing      6 of 6 items passed, 2605 s
+    PASS  drc          3 of 3 items passed, 2863 s
+    PASS  mutants      2 of 2 items passed, 2966 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rxe-1.1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check of the configuration passed too: lock, size, placement, structure, design, grid, equivalence,
+crossings, coverage, bench, lvs, macros, parasitics, corners, exceptions, constrained, clocks, sdc, rtl and
+goals. The run wrote release 1.1's rows of ``runs/signoff.csv``.
+
+.. list-table:: sign-off figures (``build/signoff/rxe-1.1/report.json``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup
+     - +6.5 ps at SS (``sr_ready`` to ``u_tag_array.hold_bits[32]``), +143.9 ps at TT, +211.8 ps at FF
+   * - hold
+     - +0.08 ps at FF, +6.1 ps at TT, +15.8 ps at SS, all on the scan path above. The SDC's 8 ps of hold uncertainty
+       is inside these figures.
+   * - slew and capacitance
+     - 0 pins over. The worst slew is 319.4 ps at ``u_tag_array.gate[71].u_gate.u_icg/ENA`` at SS, against 320 ps.
+       The copies' inputs no longer appear.
+   * - clocks
+     - clock slew 56.2 ps at TT (at most 60), port skew 20.6 ps at SS (at most 58.8), tree skew 56.0 ps
+   * - power and IR drop
+     - 116.7 mW at TT on the workload (macros 89.2 mW). Drop is 2.39% on VDD and 2.43% on VSS, against 3%.
+   * - timed endpoints
+     - 82,689, with 17 exceptions over 1,056 endpoints
+
+.. list-table:: own checks and views (``make signoff``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock insertion and skew
+     - pass: 341.5 ps and 62.9 ps at SS, 248.0 ps and 43.8 ps at FF. The earliest leaves are now the lifted
+       branch's ``bank[0]`` output flops, at 278.5 ps.
+   * - clock slew
+     - pass: 107.2 ps worst at SS, against 320 ps
+   * - SLVT share
+     - pass: 9.5% of 88,620 logic cells
+   * - no upper metal
+     - pass: no shape on V7, M8, V8, M9 or V9
+   * - four-state reset, RTL and final netlist; scan shift
+     - pass
+   * - views
+     - pass: 15 of 15 views; 44 port paths within 0.50 ps of flat timing at SS and FF
+   * - feed points, pins
+     - pass: 30 points a rail agree with the grid; the outline and all 1,367 pin shapes equal release 1.0's
+
+Hold meets at every corner, but by only 0.08 ps at FF, on the one scan path above. More margin would take a hold
+repair after the lifted branch's wire is routed, which means one more route of the closing stage. That was not
+done.

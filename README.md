@@ -26,39 +26,40 @@ ports: a bank now takes its next line in the cycle its merge ends, the pinned bu
 takes its line, and a main reset no longer cuts short or repeats a register read in flight (`doc/plan.rst`,
 Release 1.1). It is laid out by a new run of release 1.0's flow from a patched copy of release 1.0's sources,
 through the flow's second timing round, and then closed by a stage of its own that copies the `sr_ready` enable
-cone beside its clock gates (`doc/plan.rst`, Release 1.1). It is **not signed off**. Its first run `route-10`
-(`runs/route-10.rst`) was stopped at the global route when the bench found a rate miss that the final repair
-mends. The second, `route-11` (`runs/route-11.rst`), on the final RTL, reached GDS by the committed flow, and the
-final stage's extraction reads +5.5 ps of setup and +5.1 ps of hold. Sign-off's `slack`, `clocks`, `sdc`, `constrained` and
-`exceptions` pass on it (+5.1 ps of setup and hold), but `electrical` fails on five slew misses that the closing stage made, and the own check of clock
-insertion fails at 355.5 ps against 350 ps. The rest of its sign-off has not run. The bench, coverage and
-mutants of release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`).
+cone beside its clock gates and lifts one late clock branch over its delay pad (`doc/plan.rst`, Release 1.1).
+Its first run `route-10` (`runs/route-10.rst`) was stopped at the global route when the bench found a rate miss
+that the final repair mends. The second, `route-11` (`runs/route-11.rst`), on the final RTL, reached GDS by the
+committed flow. On its final layout one `make signoff` gives **SIGNOFF PASS** (`rxe-1.1`, 28 checks passed),
+and every own check and the views check pass. Setup has +6.5 ps at SS, and hold only +0.08 ps at FF, on one scan
+path. That layout was built partly in a copy of the tree (`runs/route-11.rst`), and release 1.1's release run
+from a clean checkout has not been made, so it has no release note yet. The bench, coverage and mutants of
+release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`, and again in `route-11`'s sign-off run).
 
 ## Targets and results
 
 Release 1.0's figures are from run `route-9` (commit 47e52ce, sign-off and own checks). Release 1.1's bench figures
-are from run `rate-1`, and its layout figures from `route-11`'s final layout: the flow's own reports and the
-sign-off timing checks named in the table. The rest of its sign-off run, its own checks and its views have not run.
+are from run `rate-1`, and its layout figures from `route-11`'s final layout (closing stage of commit 5ae5ba4):
+its sign-off run, own checks and views check.
 
-| target | specification | release 1.0 (`route-9`) | release 1.1 (not signed off) |
+| target | specification | release 1.0 (`route-9`) | release 1.1 (`route-11`, SIGNOFF PASS) |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | met: +5.1 ps at SS by sign-off `slack`, every mode and corner (`route-11`) |
-| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | met: +5.1 ps by sign-off `slack` at every corner (`route-11`) |
-| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC; sign-off `slack`, `clocks` and `sdc` pass on the final layout (`route-11`) |
-| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | `route-11`: no overflow; 0 router markers and 0 antenna violations after the detailed route, both timing rounds and the closing stage; sign-off `routing`, `drc` and `lvs` not run |
-| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | **missed**: 355.5 ps insertion and 67.1 ps skew at SS, 257.7 and 51.9 ps at FF (`route-11`, own check) |
-| clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | own check 107.2 ps worst at every tree pin (`route-11`); sign-off `electrical` fails on five data pins of the closing stage's copies, 491 ps against 320 ps |
-| SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | 9.5% of 88,602 logic cells (`route-11`) |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | met: +6.5 ps at SS by sign-off `slack`, every mode and corner (`route-11`) |
+| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | met: +0.08 ps at FF, +6.1 ps at TT, +15.8 ps at SS, by sign-off `slack` (`route-11`); the FF figure is one scan path |
+| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC; sign-off `slack`, `clocks` and `sdc` pass; port skew 20.6 ps at SS (`route-11`) |
+| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | no overflow; 0 router markers and 0 antenna violations after every route; sign-off `routing`, `drc` and `lvs` pass (`route-11`) |
+| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | 341.5 and 62.9 ps at SS, 248.0 and 43.8 ps at FF (`route-11`, own check) |
+| clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | 56.2 ps at TT (sign-off `clocks`); own check 107.2 ps worst at every tree pin (`route-11`) |
+| SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | 9.5% of 88,620 logic cells (`route-11`) |
 | outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% (`route-3`, outline frozen) | the same core, 49.7% at the floorplan; outline and all 1,367 pin shapes equal release 1.0's (`make pins-check`, `route-11`) |
 | layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | no shape above M7 (`route-11`) |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; 44 port paths within 0.38 ps of flat timing at SS and FF (`make views-check`) | not yet built |
-| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at 116.8 mW (macros 89.3 mW) | not yet measured |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; 44 port paths within 0.38 ps of flat timing at SS and FF (`make views-check`) | 15 views; 44 port paths within 0.50 ps of flat timing at SS and FF (`make release-views-check`, `route-11`) |
+| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at 116.8 mW (macros 89.3 mW) | 2.39% VDD, 2.43% VSS at 116.7 mW (macros 89.2 mW) (`route-11`) |
 | scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | eight chains stitched, 18,827 scan flops; every chain shifts (`route-11`) |
 | reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | RTL and final netlist pass (`route-11`) |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | assertion in every bench run, passing (`rate-1`) |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 (bench `test=workload`) | 500, 1,000, 1,000 (`test=workload`); 500 with answers at 11 and grants at 168 cycles (`test=store_rate`), 250 into one bank and 500 over two (`merge_rate`), 500 owned lines (`pinned_rate`), all from `rate-1` |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | 99.8% and 99.7%; 30 of 30 and 18 of 20 (`rate-1`) |
-| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,204 cells after synthesis, 88,602 logic cells routed, 14 macros (`route-11`) |
+| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,204 cells after synthesis, 88,620 logic cells routed, 14 macros (`route-11`) |
 
 The size is 60 to 100% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
@@ -134,17 +135,21 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
 
 ## Not done yet
 
-- Release 1.1 is not signed off. `route-11`'s final layout has had only the sign-off timing checks listed in the
-  targets table and the own checks noted there. Its release run is one `make signoff SIGNOFF_THREADS=8
+- Release 1.1's release run has not been made. That run is one `make signoff SIGNOFF_THREADS=8
   SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder. At `route-11`'s pace (about 6 hours
-  20 minutes from synthesis to the GDS, with two timing rounds and the closing stage) and 40 to 60 minutes of
-  sign-off, that is about 7 to 7.5 hours.
+  30 minutes from synthesis to the GDS, with two timing rounds and the closing stage) and 50 minutes of sign-off,
+  that is about 7.5 hours. Until then release 1.1 has no release note, and its SIGNOFF PASS rests on `route-11`,
+  whose stages up to the second timing round ran in a copy of the tree (below).
+- Release 1.1 meets hold by only 0.08 ps at FF, on one scan path into `bank[1].u_bank.out_data[230]`. Its capture
+  clock runs through the buffer that now also drives the lifted clock branch, and the closing stage repairs hold
+  before that branch's new wire is routed. More margin would take a hold repair after the route, and another route.
+- Sign-off's worst data slew on release 1.1 is 319.4 ps against 320 ps, at a tag array clock gate's enable
+  (`u_tag_array.gate[71].u_gate.u_icg/ENA`), which the flow's repairs left just under the limit.
 - The flow's third timing round stops with RSZ-0074 on release 1.1's layout, so release 1.1 skips it. Its closing
-  stage copies only cones from input ports into clock-gate enables. A miss of another kind after the second round
-  would be left to sign-off.
+  stage copies only cones from input ports into clock-gate enables, and lifts only a clock branch two levels below
+  a delay pad. A miss of another kind after the second round would be left to sign-off.
 - `route-11` was built in a copy of the tree and its build folder then moved into `build/release/flow`, with the
   folder's path in `settings.tcl` written anew. Every stage through the second timing round was found up to date.
-- Release 1.1's bench has not run on its final netlist, and its views have not been written or checked.
 - The bench's check that the read data stay steady while `reg_clk` captures them sees signals inside the design,
   so it runs only in a build by hand with `RXE_INTERNAL_CHECKS` defined. Sign-off's RTL and netlist runs keep the
   port checks of `read_across_reset`.
@@ -166,7 +171,8 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
   `eco/procs.tcl` repeat the extraction, the legalization, the wire clearing and the route loop of
   `flow/5_3_eco.tcl`, whose procedures they read from that file but whose top-level steps they cannot,
   `eco/1_cones.tcl` repeats the netlist reading of `flow/2_1_scan.tcl`, `release/5_5_cones.tcl` repeats the
-  extraction and the loading of `eco/3_round.tcl` and `eco/2_patch.tcl`, and the GDS rule of `eco/eco.mk` repeats
+  extraction and the loading of `eco/3_round.tcl` and `eco/2_patch.tcl` and has a clock-input helper of the shape
+  of the clock-output helper of `flow/clock_trim.tcl`, and the GDS rule of `eco/eco.mk` repeats
   that of `flow/flow.mk`. `tests/mutant/snoop_banks.sv` and `tests/mutant/reg_port_slice.sv` repeat the wiring of
   the snoop unit and of the register units in `rtl/rxe.sv`, and the bench's stimulus settings blocks repeat each
   other, which reads more plainly than a shared helper.
