@@ -554,18 +554,15 @@ feeds. Each copy reads the copied gate before it, and the original nets on its
 other inputs through a buffer beside their driver and a repeater at least every
 60 um, so the logic is unchanged and no original net takes the long wire.
 
-The same stage holds clock insertion to its cap. After the second round, the
-four clock gates under one branch buffer of the banks arrived
-up to 355.5 ps at SS, since that buffer stands 43 um from its driver, behind
-a delay pad. Taking out the pad would make the branch's siblings earlier too,
-and the enables of two merge gates of bank 2 among them would then miss setup.
-So the stage lifts only the late branch: the buffer two levels below the
-nearest pad above a leaf later than 345 ps is joined to the pad's input, if
-the skew stays within 70 ps. The branch's own clock gates have over 200 ps of
-setup slack at their enables. The stage then repairs hold, places the new
-cells and routes the nets that changed. The third round is left out because
-on release 1.1's layout its setup repair stops with RSZ-0074, while
-rebuffering a gate of the same ``sr_ready`` path.
+The same stage holds clock insertion to its cap. A branch buffer that stands
+far from its driver, behind a delay pad, can make its leaves the tree's latest.
+Taking out the pad would make the branch's siblings earlier too, and cost the
+enables of their clock gates setup. So the stage lifts only the late branch:
+the buffer two levels below the nearest pad above a leaf later than 345 ps is
+joined to the pad's input, if the skew stays within 70 ps. The stage then
+repairs hold, places the new cells and routes the nets that changed. The third
+round is left out because on release 1.1's layout its setup repair stops with
+RSZ-0074, while rebuffering a gate of the same ``sr_ready`` path.
 
 The bank's hand-off adds the end of the merge to the path from the bank to
 the head and back into the bank's load, which already carried the merge

@@ -42,14 +42,13 @@ set cells_before [llength [$block getInsts]]
 start_incremental_route
 
 # Lift the late clock branch over the delay pad above it
-# The specification caps clock insertion at 350 ps and skew at 80 ps. After round 2 of route-11 the four clock gates
-# under clkbuf_L1_441 arrived at 344.4 to 355.5 ps at SS, as that buffer stands 43 um west of its driver
-# clkbuf_L2_440, which clkpad_871 feeds. Taking out the pad made every leaf under clkbuf_L2_440 earlier, and the
-# enables of two merge gates of bank 2 beside it then missed setup by 0.6 ps. So only the branch that holds the late
-# leaf moves: the buffer two levels below the nearest pad above a leaf later than the target is joined to the pad's
-# input, past the pad and the buffer behind it, when the tree's latest leaf less the branch's earliest, once both
-# cells' delays are gone, stays within the skew target. The branch's clock gates had at least 227 ps of setup slack
-# at their enables in route-11. The hold repair below mends the paths that leave the branch.
+# The specification caps clock insertion at 350 ps and skew at 80 ps. A branch buffer that stands far from its
+# driver can make its leaves the tree's latest. Taking out the delay pad above it would make the branch's siblings
+# earlier too, and cost their paths setup, so only the late branch moves: the buffer two levels below the nearest
+# pad above a leaf later than the target is joined to the pad's input, past the pad and the buffer behind it, when
+# the tree's latest leaf less the branch's earliest, once both cells' delays are gone, stays within the skew target.
+# The paths into the branch lose setup by the delay passed, and the paths out of it lose hold, which the hold
+# repair below mends.
 source $::env(RXE_ROOT)/flow/clock_trim.tcl
 set insertion_target 345.0
 set skew_target 70.0
@@ -191,10 +190,9 @@ proc cone_source {net} {
 
 # Carry a side input from its driver to the copies through a chain of buffers
 # The first buffer stands beside the driver, so that the new wire loads no original net, and a repeater follows at
-# least every side_segment along the straight line to the copies, which lies on a shortest Manhattan path. In
-# route-11 one BUFx4f beside each driver carried the side inputs about 160 um, and the copies' inputs saw up to
-# 491 ps of slew at sign-off against the 320 ps limit. Slew along an unbuffered wire grows with the square of its
-# length, so three segments of at most 60 um leave about a ninth of that.
+# least every side_segment along the straight line to the copies, which lies on a shortest Manhattan path. Slew
+# along an unbuffered wire grows with the square of its length, so one buffer across the die would leave the
+# copies a slow edge.
 set side_segment 60.0
 proc side_chain {net to_x to_y suffix} {
   global side_segment

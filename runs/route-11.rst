@@ -337,3 +337,7 @@ goals. The run wrote release 1.1's rows of ``runs/signoff.csv``.
 Hold meets at every corner, but by only 0.08 ps at FF, on the one scan path above. More margin would take a hold
 repair after the lifted branch's wire is routed, which means one more route of the closing stage. That was not
 done.
+
+The commit after the records rewrites only the stage's comments. The stage's stamp follows its content, so the
+next ``make release-gds`` in a build folder made at commit 5ae5ba4 runs the closing stage and the final stage
+again.
