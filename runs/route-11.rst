@@ -338,6 +338,15 @@ Hold meets at every corner, but by only 0.08 ps at FF, on the one scan path abov
 repair after the lifted branch's wire is routed, which means one more route of the closing stage. That was not
 done.
 
-The commit after the records rewrites only the stage's comments. The stage's stamp follows its content, so the
-next ``make release-gds`` in a build folder made at commit 5ae5ba4 runs the closing stage and the final stage
-again.
+The commit after the records (55a90bc) rewrites only the stage's comments. The stage's stamp follows its content,
+so ``make release-gds`` at 55a90bc ran the closing stage (2,760 s) and the final stage (405 s) again in the same
+build folder, at 11 threads:
+
+- The final DEF, netlist and database, and the closing stage's database, are byte for byte those of the run
+  above (DEF SHA-256 ``5e0e331f...``, netlist ``fa793574...``). The final SPEF differs only in its ``*DATE`` line.
+- The GDS's hash differs, since the file carries its write time in the header of every structure. The first GDS
+  was not kept, so no other difference can be ruled out by comparing the files.
+- ``signoff run signoff/rxe_1_1.toml --only drc,lvs -j 8 --out build/signoff/rerun-gds`` passes on the new GDS
+  (drc 3 of 3, lvs 7 of 7), and so does the own check for upper metal.
+- The sign-off run above judged the first GDS. Its other checks read the DEF, the netlist, the database or
+  parasitics extracted from them, and those inputs are the same.
