@@ -117,12 +117,12 @@ The `signoff` command does not measure some of the targets, so the project check
 | check | target | script |
 |---|---|---|
 | clock insertion and skew | at most 350 ps and 80 ps from the corner pin, every corner and mode | `tests/clock/insertion_skew.tcl` |
-| clock slew | the SDC's clock-path limit at every clock-tree pin, corner and mode | 57.4 ps at TT (sign-off `clocks`); own check 104.4 ps worst at every tree pin (`route-12`) |
-| SLVT share | at most 35% of cells | 9.3% of 88,617 logic cells (`route-12`) |
+| clock slew | the SDC's clock-path limit at every clock-tree pin, corner and mode | `tests/clock/clock_slew.tcl` |
+| SLVT share | at most 35% of cells | `tests/vt/slvt_share.py` |
 | starting utilization and outline | 50% and 1.25:1 | `scripts/check_floorplan.py` (in CI) |
 | no upper metal | no shape on M8, M9 or their vias in the GDS | `tests/gds/no_upper_metal.py` |
 | scan shift | every chain shifts a pattern through | `tests/scan/scan_shift.py` |
-| reset | no control output unknown after reset, four-state Icarus | RTL and final netlist pass (`route-12`) |
+| reset | no control output unknown after reset, four-state Icarus | `tests/xprop/` |
 
 ## RTL freeze
 
