@@ -481,7 +481,7 @@ cells and their places are its own. The abstract and the pins above serve
 both releases, but the timing views, the clock arrivals and the power are
 release 1.1's own. Its final layout is in ``build/release/close``, and ``make
 release-views`` writes its views into ``build/release/close/views/`` as ``make
-views`` does for release 1.0. On run ``route-12``'s final layout ``make
+views`` does for release 1.0. On run ``route-13``'s final layout ``make
 signoff`` wrote all 15 views and checked them: 44 port paths on the Liberty
 views lie within 0.51 ps of flat timing at SS and FF. Release 1.1's clock
 insertion there is 338.6 ps at SS and 244.1 ps at FF from the ``clk`` pin.
@@ -491,9 +491,9 @@ write-data input, so leave no part of the block's hold to the chip's margin.
 Open items
 ----------
 
-Run ``route-9``, one ``make signoff`` from a clean checkout, gives SIGNOFF PASS with every one of the project's
-own checks passing, and ``signoff/pending`` is empty. The release note (``doc/release.rst``) lists what was not
-run.
+Runs ``route-9`` (release 1.0) and ``route-13`` (release 1.1), each one ``make signoff`` from a clean checkout, give
+SIGNOFF PASS with every one of the project's own checks passing, and ``signoff/pending`` is empty. The release
+notes (``doc/release.rst``) list what was not run.
 
 The following checks pass on ``route-9``.
 

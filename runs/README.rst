@@ -260,6 +260,19 @@ something.
      - 79,204 after synthesis, 88,617 logic cells routed
      - 234.9 x 187.9
 
+   * - ``route-13``
+     - release 1.1, one ``make signoff`` from a clean checkout of 90f9990 into an empty build folder
+     - GDS and a whole sign-off run (recorded, ``SIGNOFF PASS``), release 1.1's release run; every database equal
+       to ``route-12``'s
+     - +29.0 place, -1.1 after the global route's repair, -117.7 after round 2, -33.7 after the closing stage,
+       +12.1 final (flow and sign-off)
+     - -1,079.6 after round 2, 0 final
+     - +2.5 final (flow), +2.5 (sign-off, at FF)
+     - 0
+     - 0 router markers, 0 antenna violations after every route; sign-off ``drc`` and ``lvs`` pass
+     - 79,204 after synthesis, 88,617 logic cells routed
+     - 234.9 x 187.9
+
 Records
 -------
 
@@ -303,3 +316,4 @@ Records
 - ``route-12.rst``: release 1.1 from a clean checkout, which parts from ``route-11`` at the global route, and the
   last repairs after the closing stage
 - ``mutant-2.rst``: equivalence proof of release 1.1's surviving request synchronizer mutant
+- ``route-13.rst``: release 1.1's release run, one ``make signoff`` of one commit, equal to ``route-12``

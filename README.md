@@ -12,7 +12,7 @@ The picture shows the final layout of run `route-9`, release 1.0 (`make layout-i
 store-queue macros in the west band, the bank quad in the north-east with each mask macro beside its data macro,
 and the standard cells between them (flops and clock gates dark blue, buffers green, other cells and fill light
 blue, the hatched band a placement blockage). `doc/images/layout_1_1.png` is release 1.1's final layout from run
-`route-12`, drawn the same way by `make release-layout-image` (copied from `build/release/close/reports`).
+`route-13`, drawn the same way by `make release-layout-image` (copied from `build/release/close/reports`).
 
 ## Status
 
@@ -21,54 +21,46 @@ clean checkout of commit 47e52ce into an empty build folder, gives SIGNOFF PASS 
 every own check and the views check pass. During the run the checkout was moved to b007a6d, which empties
 `signoff/pending` and changes no input of the flow.
 
+Release 1.1 is **signed off** as well (`doc/release.rst`). Run `route-13` (`runs/route-13.rst`), one `make signoff
+SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit 90f9990 into an empty build folder,
+gives SIGNOFF PASS (`rxe-1.1`, 28 checks passed), and every own check and the views check pass.
+
 Release 1.1 adds the SNOOP_DATA counter (0x20) and ID 0x52584502, and mends three faults of release 1.0 at its
 ports: a bank now takes its next line in the cycle its merge ends, the pinned buffer in the cycle the `wb_` stage
-takes its line, and a main reset no longer cuts short or repeats a register read in flight (`doc/plan.rst`,
-Release 1.1). It is laid out by a new run of release 1.0's flow from a patched copy of release 1.0's sources,
-through the flow's second timing round, and then closed by a stage of its own that copies the `sr_ready` enable
-cone beside its clock gates and lifts one late clock branch over its delay pad (`doc/plan.rst`, Release 1.1).
-Its first run `route-10` (`runs/route-10.rst`) was stopped at the global route when the bench found a rate miss
-that the final repair mends. The second, `route-11` (`runs/route-11.rst`), was built partly in a copy of the tree;
-on its final layout `make signoff` gave SIGNOFF PASS. A clean checkout of that commit (5113534) builds another
-layout, which parts from `route-11`'s at the global route, and its `make signoff` failed on setup (-33.5 ps at SS)
-and on one slew (320.1 ps against 320 ps). Run `route-12` (`runs/route-12.rst`) rebuilt it from a clean checkout
-into an empty build folder and found the same figures after the closing stage. A last stage
-(`release/5_6_repair.tcl`) now follows the closing stage: on the extracted routed layout it swaps cells to SLVT,
-sizes up drivers that a swap cannot speed, splits nets within 20 ps of the slew limit and routes what changed.
-On `route-12`'s final layout one `make signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record` gives **SIGNOFF PASS**
-(`rxe-1.1`, 28 checks passed), with setup +12.1 ps at SS, hold +2.5 ps at FF and a worst slew of 304.5 ps, and
-every own check and the views check pass. Its stages ran by make from a clean checkout into an empty build folder,
-but across three commits (5113534 up to the second timing round, b759846 for the closing and last stages), and
-the last stage's comment was reworded after the run (its stamp makes the next make in that folder rerun it). One
-`make signoff` of one commit from a clean checkout has not been run, so release 1.1 has no release note yet.
-The bench, coverage and mutants of
-release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`, and again in `route-12`'s sign-off run).
+takes its line, and a main reset no longer cuts short or repeats a register read in flight (the plan, Release
+1.1). It is laid out by a new run of release 1.0's flow from a patched copy of release 1.0's sources, through the
+flow's second timing round. Two stages of its own then close it. The closing stage (`release/5_5_cones.tcl`)
+copies the `sr_ready` and `wb_ready` enable cones beside their clock gates, and lifts a late clock branch over
+its delay pad where it finds one. The last stage (`release/5_6_repair.tcl`) extracts the routed result, swaps
+cells to SLVT, sizes up drivers, splits nets near the slew limit and routes what changed. The bench, coverage
+and mutants of release 1.1 pass by `signoff` (run `rate-1`, `runs/rate-1.rst`, and again in `route-13`'s sign-off
+run).
 
 ## Targets and results
 
 Release 1.0's figures are from run `route-9` (commit 47e52ce, sign-off and own checks). Release 1.1's bench figures
-are from run `rate-1`, and its layout figures from `route-12`'s final layout (last stage of commit b759846): its
-sign-off run, own checks and views check.
+are from run `rate-1`, and its layout figures from run `route-13` (commit 90f9990): its sign-off run, own checks
+and views check.
 
-| target | specification | release 1.0 (`route-9`) | release 1.1 (`route-12`, SIGNOFF PASS) |
+| target | specification | release 1.0 (`route-9`) | release 1.1 (`route-13`, SIGNOFF PASS) |
 |---|---|---|---|
-| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | met: +12.1 ps at SS by sign-off `slack`, every mode and corner (`route-12`) |
-| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | met: +2.5 ps at FF, +10.9 ps at TT, +19.1 ps at SS, by sign-off `slack` (`route-12`); the FF figure is a store-queue macro's write-data input |
-| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC; sign-off `slack`, `clocks` and `sdc` pass; port skew 18.9 ps at SS (`route-12`) |
-| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | no overflow; 0 router markers and 0 antenna violations after every route; sign-off `routing`, `drc` and `lvs` pass (`route-12`) |
-| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | 338.6 and 49.6 ps at SS, 244.1 and 38.2 ps at FF (`route-12`, own check) |
-| clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | 57.4 ps at TT (sign-off `clocks`); own check 104.4 ps worst at every tree pin (`route-12`) |
-| SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | 9.3% of 88,617 logic cells (`route-12`) |
-| outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% (`route-3`, outline frozen) | the same core, 49.7% at the floorplan; outline and all 1,367 pin shapes equal release 1.0's (`make pins-check`, `route-12`) |
-| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | no shape above M7 (`route-12`) |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; 44 port paths within 0.38 ps of flat timing at SS and FF (`make views-check`) | 15 views; 44 port paths within 0.51 ps of flat timing at SS and FF (`make release-views-check`, `route-12`) |
-| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at 116.8 mW (macros 89.3 mW) | 2.39% VDD, 2.43% VSS at 116.5 mW (`route-12`) |
-| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | eight chains stitched, 18,827 scan flops; every chain shifts (`route-12`) |
-| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | RTL and final netlist pass (`route-12`) |
+| setup | 1,176 ps at SS, 5% OCV, 35 ps setup uncertainty | met: +15.2 ps at SS | met: +12.1 ps at SS by sign-off `slack`, every mode and corner (`route-13`) |
+| hold | met at every corner | met: +5.0 ps at FF, +11.1 ps at TT, +21.2 ps at SS | met: +2.5 ps at FF, +10.9 ps at TT, +19.1 ps at SS, by sign-off `slack` (`route-13`); the FF figure is a store-queue macro's write-data input |
+| port budgets | 530/470 ps link, 410 ps device cache, 5 ns register port | in the SDC and timed by sign-off; port skew 17.6 ps at SS (`clocks`) | the same SDC; sign-off `slack`, `clocks` and `sdc` pass; port skew 18.9 ps at SS (`route-13`) |
+| routing | no global-route overflow, no DRC marker | 0 overflow, 0 router markers and 0 antenna violations; sign-off `routing`, `drc` and `lvs` pass | no overflow; 0 router markers and 0 antenna violations after every route; sign-off `routing`, `drc` and `lvs` pass (`route-13`) |
+| clock insertion, skew | at most 350 ps and 80 ps from the corner pin | 341.7 and 43.5 ps at SS, 251.7 and 40.5 ps at FF (`tests/clock/insertion_skew.tcl`) | 338.6 and 49.6 ps at SS, 244.1 and 38.2 ps at FF (`route-13`, own check) |
+| clock slew | 60 ps at TT at clock pins (sign-off) | 56.6 ps at TT; own check 110.3 ps worst against 320 ps at every tree pin | 57.4 ps at TT (sign-off `clocks`); own check 104.4 ps worst at every tree pin (`route-13`) |
+| SLVT share | at most 35% of cells | 10.7% of 87,816 logic cells (`tests/vt/slvt_share.py`) | 9.3% of 88,617 logic cells (`route-13`) |
+| outline | 1.25:1, 50% starting utilization | 234.9 x 187.9 um core, 49.8% (`route-3`, outline frozen) | the same core, 49.7% at the floorplan; outline and all 1,367 pin shapes equal release 1.0's (`make pins-check`, `route-13`) |
+| layers | M1 to M7, nothing above | no shape on M8, M9 or their vias (`tests/gds/no_upper_metal.py`) | no shape above M7 (`route-13`) |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | 15 views; 44 port paths within 0.38 ps of flat timing at SS and FF (`make views-check`) | 15 views; 44 port paths within 0.51 ps of flat timing at SS and FF (`make release-views-check`, `route-13`) |
+| static IR drop | 3% per rail, one feed point a rail per 40 x 40 um on M7 | 2.41% VDD, 2.45% VSS at 116.8 mW (macros 89.3 mW) | 2.39% VDD, 2.43% VSS at 116.5 mW (`route-13`) |
+| scan | eight chains by domain, shift through every chain | every chain shifts (`tests/scan/scan_shift.py`) | eight chains stitched, 18,827 scan flops; every chain shifts (`route-13`) |
+| reset | no control output unknown after reset | RTL and final netlist pass (`tests/xprop/`) | RTL and final netlist pass (`route-13`) |
 | response without data | within 5 cycles of the snoop | assertion in every bench run, passing | assertion in every bench run, passing (`rate-1`) |
 | throughput | 500 store lines, 1,000 snoops, 1,000 requests per 1,000 cycles | 500, 1,000, 1,000 (bench `test=workload`) | 500, 1,000, 1,000 (`test=workload`); 500 with answers at 11 and grants at 168 cycles (`test=store_rate`), 250 into one bank and 500 over two (`merge_rate`), 500 owned lines (`pinned_rate`), all from `rate-1` |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.7%; 30 of 30 and 19 of 20 | 99.8% and 99.7%; 30 of 30 and 18 of 20 (`rate-1`) |
-| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,204 cells after synthesis, 88,617 logic cells routed, 14 macros (`route-12`) |
+| size | about 50,000 placed cells (estimate), 14 macros | 79,561 cells after synthesis, 87,816 logic cells routed, 14 macros | 79,204 cells after synthesis, 88,617 logic cells routed, 14 macros (`route-13`) |
 
 The size is 60 to 100% above the requirements' estimate. `doc/plan.rst` (Size) says where the cells go and why
 `POT_ENTRIES` is 24, the smallest size the architects accept.
@@ -99,8 +91,9 @@ The build writes to `build/`. Both releases are laid out at 11 flow threads, whi
 `FLOW_THREADS` (the routed result depends on the count, so keep it). On 11 threads release 1.0's run `route-9` took
 2 hours 17 minutes from synthesis to the end of detailed routing (global placement 17 minutes, the repair on the
 global route 31, detailed routing 69), then 42, 45 and 50 minutes for the three timing ECO rounds with their
-incremental routes, 8 for the final stage and 40 for sign-off on 8 jobs, about 5 hours 4 minutes in all. On
-2026-12-27 the same stages of release 1.1 took 1.0 to 1.85 times as long (`route-10`, `route-11`). `make signoff
+incremental routes, 8 for the final stage and 40 for sign-off on 8 jobs, about 5 hours 4 minutes in all. Release
+1.1's run `route-13` took 7 hours 6 minutes (`make`'s wall clock) from synthesis to the end of sign-off on 12 jobs (global placement 32
+minutes, detailed routing 79, the two timing rounds 53 and 46, the closing and last stages 42 and 49). `make signoff
 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
 The SNOOP_DATA ECO on release 1.0's final layout (`doc/plan.rst`, The SNOOP_DATA ECO) stays in `eco/` with its
@@ -144,14 +137,10 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
 
 ## Not done yet
 
-- Release 1.1's release run has not been made: one `make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` of one
-  commit from a clean checkout into an empty build folder. `route-12` came close (above), and took about 7 hours
-  10 minutes from synthesis to the end of sign-off, the first form of its last stage included. Until that run release 1.1 has no release note.
 - Release 1.1 meets hold by only 2.5 ps at FF, at a store-queue macro's write-data input
   (`u_store_in.data_macro[0].u_data.u_macro/wdata_in[13]`). No stage after the closing stage repairs hold.
 - The layout of a clean checkout parts from `route-11`'s at the global route, on machines of another image
-  (`runs/route-12.rst`); what in the machine moves the global router was not looked into. The sign-off figures in
-  `runs/signoff.csv` are `route-12`'s.
+  (`runs/route-12.rst`); what in the machine moves the global router was not looked into.
 - The last stage's own timing after its threshold swaps read -27.6 ps where the final stage's extraction of the
   same wires read -5.2 ps (`route-12`, first form); the cause was not found. The stage's sizing starts from the
   stage's own timing.
