@@ -130,7 +130,7 @@ release-src` applies to a copy: `eco/rtl.patch` and `eco/tb.patch` add the SNOOP
 - `doc/plan.rst`: the specification, with floorplan, clocking, power and sizes
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/release.rst`: the release note of release 1.0 (release 1.1's comes with its release run)
+- `doc/release.rst`: the release notes of releases 1.1 and 1.0
 - `doc/integration.rst`: what the chip integrator needs: pins, clock, power, views and their rebuild
 - `doc/protocol_model.rst`: the protocol models and their results
 - `runs/`: the run table and the records of the runs that decided something
